@@ -1,0 +1,216 @@
+======================
+Anoa-CAR design review
+======================
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it and recomputing its budgets. Every row
+below is a fault shown with such a case, together with the fix that the
+specification now carries and the test or run that covers it. Rows R1 to R11
+come from the review of the first plan and R12 to R17 from the review of the
+revised one. A fault is *high* when a legal case breaks the function or a
+target, and *medium* when it costs a check, an estimate or area without a
+functional fault.
+
+Bench runs are named by their ``+test`` argument to the top testbench.
+Assertions in the RTL and the testbench are active in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Every tile input is registered, so a tile sees ``pix_out_ready`` one
+       cycle late. When the merger holds ready high for the only tile with
+       data and then drops it, the tile either sends a beat twice or loses
+       the beat it sent as ready fell.
+     - high
+     - The pixel ports between the top and a tile use ready with a latency
+       of two. A sender may raise valid only two cycles after ready, every
+       beat with valid high is taken, and each receiver keeps two spare
+       entries that it bypasses when empty.
+     - ``+test=backpressure``, and the assertion that no beat reaches a full
+       receiver
+   * - R2
+     - Tile 0 reads word w in bank 0, delayed a cycle by a generator write,
+       and then word w+1 in bank 1. Both words reach the one return register
+       on the same edge, or come back in the wrong order.
+     - high
+     - A tile has one map read outstanding and issues the next only after the
+       response. A request that loses arbitration waits in the top's port
+       register, so the map port has no ready.
+     - ``+test=stall_map``, map latency script
+   * - R3
+     - A 2160-line picture is 33 CTU rows of 64 lines and one of 48. Tiles
+       counting 64-line rows never release the last slot and its lower
+       quadrants never fill, so the next picture stops at line 64. A six-line
+       band never ends either.
+     - high
+     - ``HEIGHT`` reaches the generator, the slot logic and the tiles. A tile
+       raises ``stat_row_done`` after line 63 of a CTU row or after the
+       picture's last line, quadrants close by position with neutral fill, and
+       a tile ends the picture at its configured last line.
+     - ``+test=tall``, ``+test=two_pictures``, ``+test=workload`` (ends by
+       itself)
+   * - R4
+     - A record that breaks coding-tree order leaves its quadrant short. The
+       quadrant is never written, the tile of that stripe waits on its slot,
+       its input FIFO fills and the shared pixel input stops for all four
+       stripes.
+     - high
+     - Quadrants close by position and uncovered entries take ``NEUTRAL``.
+       The record is dropped, counted in ``DROPPED`` and flagged in
+       ``STATUS.REC_DROP``, and placement resumes at the next record at or
+       beyond the expected position.
+     - ``+test=bad_records``
+   * - R5
+     - Luma 600 read as a signed 10-bit operand is -424, so every layer-1
+       window with a pixel of 512 or more is wrong.
+     - high
+     - Layer 1 takes luma minus 512 (the top bit inverted), and ``BIAS1``
+       carries 512 times the sum of the channel's weights, in the model and
+       the RTL alike.
+     - ``+test=full_range``
+   * - R6
+     - The ready registers reset synchronously, so a beat or an AXI address
+       can be taken on the first edge after a reset is asserted and is then
+       lost as the FIFO clears. Under a core reset alone the AXI slave still
+       takes an address on the next ``axi_clk`` edge.
+     - high
+     - Readies are low while the logic behind the port is in reset, and the
+       AXI readies also while the core is in reset. R13 rules out the
+       asynchronous gating first proposed here, so the logic now enters reset
+       on a clock edge and no handshake completes after that edge. A transfer
+       that completes on that very edge is discarded with the traffic in
+       flight, so logic in reset still accepts nothing.
+     - ``+test=core_reset`` and ``+test=axi_reset``, each in mid-traffic with
+       an access in the first cycle after the reset ends, and the assertion
+       that no handshake completes in reset
+   * - R7
+     - A core reset arrives while an AXI read is inside the register block.
+       The read is cleared, and the slave either never raises ``axi_rvalid``
+       or answers OKAY with reset data.
+     - high
+     - While the core is in reset the slave answers every access it holds
+       with SLVERR at once and accepts no new one. Reads sample the core's
+       read bus a fixed number of core cycles after the request, so the slave
+       never waits on the core.
+     - ``+test=core_reset``, with an AXI read and a write in flight as
+       ``rst_n`` falls
+   * - R8
+     - Bursts that alternate stripes 0 and 1 for a whole line, then 2 and 3,
+       are legal valid/ready traffic. The shared input stalls behind two busy
+       tiles while the other two drain their FIFOs, giving about 0.37 pixels
+       a cycle against the 0.647 needed.
+     - high
+     - The frame fetch keeps a fixed order of bursts of 1 to 8 beats that
+       visit stripes 0 to 3 in turn, with line r of every stripe before line
+       r+1. Any other order is outside the specification.
+     - ``+test=workload`` sends that order and measures the throughput, and
+       the distributor's order assertion
+   * - R9
+     - The kit's SRAM model ORs a write into the old word and reads X without
+       enable. Line buffers that read and rewrite a column, and map slots
+       reused for a new CTU row, read back merged data in our simulations.
+     - medium
+     - Our own macro model overwrites on a write and is named as the macro
+       model in the sign-off configurations. Read data is registered in the
+       cycle after the read, so the X never reaches logic.
+     - every bench run uses that model, and ``+test=tall`` and
+       ``+test=two_pictures`` rewrite every line-buffer column and reuse both
+       slots
+   * - R10
+     - With the clock root at the die center and the tile's own insertion
+       delay of about 85 ps, the tile's flops are clocked late against the
+       top's. The 219 inputs of each tile, about 870 in all, fail hold at the
+       fast corner by some 75 ps, which takes thousands of hold buffers in
+       the middle band. Banks clocked early add hold on their inputs too.
+     - medium
+     - The top's tree feeds the tile clock pins first and delays its own
+       sinks and the banks by the tile's insertion delay from its timing
+       view. The tile's port budgets state the skew allowed and keep 6 ps of
+       extra hold margin.
+     - flat timing run at SS and FF in both modes with extracted parasitics,
+       the sign-off clock check at port registers, the hold-buffer count in
+       the run table
+   * - R11
+     - With the first plan's numbers the die is 2 x 145 + 10 = 300 um high
+       but 2 x 95 + 115 = 305 um wide, and tile pins spread over 60 um face
+       the back of a bank for 40 um of it.
+     - medium
+     - The column width is derived from the tile outline (110 um for a
+       95 x 145 um tile). Tile pins stay within 25 um of the corner, and the
+       middle band is 60 um so that both pin spans face it.
+     - ``scripts/check_floorplan.py`` in CI
+   * - R12
+     - The picture's last record is dropped, so the expected position never
+       returns to 0. Every record of the next picture then lies below it and
+       is dropped as out of order, and that picture is filtered with a
+       neutral map.
+     - high
+     - A record at (0, 0) while the expected position is not 0 starts a new
+       picture. The generator first completes the old one, writing
+       ``NEUTRAL`` into every entry still unwritten in its current and
+       remaining CTU rows, each row waiting for a free slot, and then places
+       the record.
+     - ``+test=bad_records``
+   * - R13
+     - A reset synchronizer with an asynchronous clear drops its output
+       between clock edges. The assertion reaches synchronous logic untimed,
+       so flops can leave their old state on different edges, and a ready
+       gated by it can fall inside the sender's setup window.
+     - high
+     - Every reset pin is synchronized by two plain flops, so each domain
+       asserts and releases reset on a clock edge, the third after its pin
+       changes. Each domain takes the other's synchronized reset through one
+       register of its own clock.
+     - ``+test=core_reset``, ``+test=axi_reset``, the crossing check in
+       sign-off
+   * - R14
+     - The slot at a picture start was not defined. If the generator starts
+       each picture at slot 0 while the tiles keep counting, they disagree
+       after a picture with an odd number of CTU rows, such as 136 lines, and
+       the tiles read the other slot.
+     - high
+     - The generator and the tiles both start at slot 0 after a core reset
+       and switch after every CTU row, a picture's last row included, across
+       pictures.
+     - ``+test=two_pictures``
+   * - R15
+     - The last quadrant of CTU row n closed only when a record beyond it was
+       placed. That record starts row n+1 and needs the slot of row n-1, so if
+       a tile could not finish row n-1 without row n's map, neither side could
+       move.
+     - high
+     - A quadrant also closes when the CTU row's last block (block column
+       479, block row min(8r+7, R-1)) is placed. If that record is dropped,
+       the next row's first record closes it, and this cannot deadlock
+       because layers 2 and 3 finish a line before the next starts. A tile
+       therefore finishes line 63 before it needs the next row's map.
+     - ``+test=tall``
+   * - R16
+     - After a core reset alone the frame fetch resumes with the next beat of
+       the current picture while the decoder sends its next record, or the
+       other way round. Pixels and map then start at different places, and
+       the tiles filter with the wrong entries or wait on a slot that never
+       completes.
+     - high
+     - A core reset clears ``CTRL.ENABLE``, which holds ``pix_in_ready`` and
+       ``side_ready`` low. Software restores the configuration, restarts the
+       frame fetch and the decoder at the same picture, and only then sets
+       ``ENABLE``.
+     - ``+test=core_reset``
+   * - R17
+     - At the top the tiles are macros, and the IR analysis had no load for
+       them. The top's drop was computed for its own cells and the banks
+       alone and could pass against a fraction of the real current.
+     - medium
+     - Sign-off counts each hardened tile at its own run's power, which
+       includes its four SRAMs. The tile's own run is the top testbench's
+       workload observed at ``dut.u_tile0``, and the 3% limit is split as
+       2.0% for the top and 1.0% for the tile.
+     - top IR drop in sign-off

@@ -1,0 +1,480 @@
+====================
+Anoa-CAR design plan
+====================
+
+Anoa-CAR removes coding artifacts from the luma of a 3840-pixel-wide picture
+with a small three-layer network. The picture is cut into four vertical
+stripes of 960 pixels, and four copies of one hardened tile (``car_tile``)
+filter one stripe each. The top (``car_top``) turns the decoder's side
+records into a map of per-channel scale and bias, keeps that map in eight
+SRAM banks that the tiles read through a crossbar, and also holds the stripe
+distributor, the output merger and the AXI4-Lite registers. The kit is ASAP7,
+and timing is closed at SS (0.63 V, 100 C) with the core clock at 1.0 GHz.
+
+Everything that is visible at the ports and registers of both levels, and the
+exact filter arithmetic, is specified in `Anoa-CAR interface
+<interface.rst>`_. This plan gives the structure behind it and derives the
+sizes and margins. Figures marked *planned* come from the estimates we
+started with and are replaced by measured ones as synthesis and layout runs
+produce them.
+
+Levels and units
+================
+
+=============  ==============================================================
+Instance       Contents
+=============  ==============================================================
+``car_top``    distributor, map generator, map banks and crossbar, merger,
+               AXI4-Lite slave and registers, reset synchronizers
+``u_tile0``    ``car_tile`` for stripe 0 (the westmost), north-west corner
+``u_tile1``    ``car_tile`` for stripe 1, north-east corner
+``u_tile2``    ``car_tile`` for stripe 2, south-west corner
+``u_tile3``    ``car_tile`` for stripe 3, south-east corner
+=============  ==============================================================
+
+The top's units:
+
+=====================  =======================================================
+Unit                   Job
+=====================  =======================================================
+stripe distributor     decodes the stripe tag, one 16-beat FIFO for each
+                       tile, checks ``sof`` and ``eol`` against its counts
+map generator          places side records, looks up map entries, gathers a
+                       32x32 quadrant and writes its four words whole
+map crossbar           eight ``fakeram_256x128`` banks, round-robin
+                       arbitration per bank, request and return pipelines,
+                       slot state
+output merger          two spare entries per tile, round-robin over the tiles
+                       with a beat ready
+AXI4-Lite slave        12-bit address space on ``axi_clk``, access to the
+                       core's register block
+register block         ``CTRL``, ``STATUS``, ``HEIGHT``, ``NEUTRAL``, the LUT,
+                       broadcast of tile configuration words
+=====================  =======================================================
+
+The tile's units:
+
+=======================  =====================================================
+Unit                     Job
+=======================  =====================================================
+input and luma buffer    two spare entries, beat unpacking, two
+                         ``fakeram_256x64``
+window and layer 1       3x3 luma window, requantization to INT8
+feature buffer           two ``fakeram_256x128``
+layer 2                  3x3 feature window, scale and bias from the map entry
+map fetch                one map word prefetched ahead of layer 2
+MAC array                ``COLUMNS`` columns shared by the three layers
+layer 3 and output       1x1 layer, add-back, clamp, output beats
+configuration            weight and bias flops behind clock gates, status
+=======================  =====================================================
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers ``car_sram_256x128``, ``car_sram_256x64``, ``car_clock_gate`` and
+``car_sync``. A tile knows nothing of its stripe number. The crossbar adds the
+stripe's map offset, and the distributor and merger carry the tag.
+
+Tile data path
+==============
+
+A stripe line arrives as 242 beats (968 pixels, with four halo pixels on each
+side). Layer 1 computes 962 feature positions, one column beyond each edge of
+the stripe, so the tile reads input pixels 2 to 965, which is 964 pixels a
+line. We keep the two previous input lines, one line per macro, and the
+incoming line completes the 3x3 window. Layer 1 writes its features into the
+feature buffer in the same way, two lines in two macros, and layer 2 reads
+the 3x3 window over those two lines and the line being computed.
+
+==============  ===========  ===================  =============  ===========
+Buffer          Macro        Per line             Word packing   Words used
+==============  ===========  ===================  =============  ===========
+luma            256x64       964 pixels           six 10-bit     161 of 256
+                                                  pixels
+features        256x128      962 positions,       four           241 of 256
+                             four INT8 channels   positions
+==============  ===========  ===================  =============  ===========
+
+The word counts are ceil(964 / 6) = 161 and ceil(962 / 4) = 241. A luma word
+uses 60 of its 64 bits. Each macro is read at a column and then rewritten at
+that column with the newest line, so two macros a buffer are enough. The
+access load is light. At six cycles a position a luma macro sees two accesses
+every 36 cycles and a feature macro two every 24 cycles.
+
+The picture's top and bottom edges repeat the edge line, and a tile finishes
+its last output line as soon as the configured last input line has arrived.
+Layers 2 and 3 complete a line before the next one starts. This costs a
+short drain at every line end (see `Throughput`_), and it means that a tile
+never needs the next CTU row's map to finish line 63 of the current one.
+
+MAC array and schedule
+======================
+
+The array has ``COLUMNS`` columns of signed 10-bit by 8-bit multipliers with
+24-bit accumulators (``car_pkg``, planned 32, accepted 30 to 48). One step
+of the fixed schedule handles one feature position and one output pixel,
+which is 36 MACs of layer 1, 144 of layer 2 and 4 of layer 3, 184 in all. A
+step takes
+
+    K = ceil(184 / COLUMNS) cycles (``STEP_CYCLES`` in ``car_pkg``),
+
+and the columns are busy in 184 / (K x COLUMNS) of the cycles. We require at
+least 95% at the chosen ``COLUMNS``. The throughput target allows 7% of loss
+in total, and the rest of it is needed for halo positions, line-end drain and
+map waits.
+
+=========  ===  ===============  ===========  ===========
+COLUMNS    K    MAC slots/step   Busy         95% rule
+=========  ===  ===============  ===========  ===========
+30         7    210              87.6%        fails
+31         6    186              98.9%        meets
+32         6    192              95.8%        meets
+33         6    198              92.9%        fails
+34         6    204              90.2%        fails
+35         6    210              87.6%        fails
+36         6    216              85.2%        fails
+37         5    185              99.5%        meets
+38         5    190              96.8%        meets
+39         5    195              94.4%        fails
+40         5    200              92.0%        fails
+41         5    205              89.8%        fails
+42         5    210              87.6%        fails
+43         5    215              85.6%        fails
+44         5    220              83.6%        fails
+45         5    225              81.8%        fails
+46         4    184              100.0%       meets
+47         4    188              97.9%        meets
+48         4    192              95.8%        meets
+=========  ===  ===============  ===========  ===========
+
+At the planned 32 columns a step leaves 8 of its 192 slots idle. Moving to
+another size means moving to one of the rows that meet the rule, so after 32
+the next useful sizes are 37 and 46. The reference model computes the same
+figure for every ``COLUMNS`` in the range.
+
+Throughput
+==========
+
+The target is 0.93 x 4 x COLUMNS / 184 output pixels a cycle, first output
+to last, over a 3840-wide six-line band. At 32 columns that is 0.647 pixels a
+cycle for the chip, or 0.1617 for each tile. A tile therefore has a budget of
+960 / 0.1617 = 5,935 cycles for each 960-pixel output line.
+
+===========================================  ===========
+Per tile and output line (COLUMNS 32)        Cycles
+===========================================  ===========
+ideal, 960 x 184 / 32                        5,520
+schedule, 962 steps x 6                      5,772
+budget from the target                       5,935
+left for line-end drain and map waits        163
+===========================================  ===========
+
+The 163 cycles bound the pipeline depth that layers 2 and 3 drain at every
+line end, together with any cycle lost to a late map word. Over the six-line
+band the schedule alone gives 23,040 / (6 x 5,772) = 0.665 pixels a cycle.
+The input side is not a limit. The shared input port needs 4 x 242 beats per
+5,772 cycles, which is 17% of its cycles, and the output port about the
+same.
+
+At 1.0 GHz the target is 647 Mpixel/s, above the 594 MHz pixel rate of a
+3840x2160 raster at 60 Hz with blanking.
+
+Parameter map
+=============
+
+Packing and addressing
+----------------------
+
+A map entry is 32 bits, one scale and bias byte for each of the four layer-2
+channels, and stands for one 8x8 block. A CTU row has 480 x 8 = 3,840
+entries. Two CTU rows (one being written while the other is read) are 7,680
+entries, or 1,920 words of four horizontally adjacent entries. The eight
+banks hold 8 x 256 = 2,048 words, so rows 240 to 255 of every bank stay
+unused. With slot ``S``, block row ``b`` of the CTU row and word column
+``u``, word ``w = 960S + 120b + u`` lies in bank ``w mod 8`` at row
+``w div 8``.
+
+A stripe is 120 block columns, so 30 words a block row, and the crossbar adds
+``30t`` for tile ``t``. Because 960 and 120 are multiples of 8, the bank
+depends only on the column, ``(u + 30t) mod 8 = (u + 6t) mod 8``. The four
+tiles at the same column ``u`` therefore fall on banks ``u``, ``u + 6``,
+``u + 4`` and ``u + 2`` (mod 8), which are always four different banks. At
+``u = 5``, for example, tiles 0 to 3 read banks 5, 3, 1 and 7. The four words
+of a quadrant lie 120 words apart, in one bank, so the generator writes a
+quadrant as four accesses to that bank.
+
+A tile needs one map word every 32 pixels, that is every 32 steps or 192
+cycles at ``COLUMNS`` 32. With one word prefetched ahead, a read of 7 cycles,
+or 11 when it loses to all four other requesters of its bank, is hidden.
+
+Map read latency
+----------------
+
+A map read takes exactly 7 cycles without contention, from the edge at which
+the tile's request register launches it to the edge at which the tile's
+response register captures the word. Every long wire crossing has a stage of
+its own, and there is no spare stage.
+
+=====  ===========================================  =========================
+Edge   Register that captures                       Placed
+=====  ===========================================  =========================
+0      tile request register (launch)               tile, at its map pins
+1      top port register for the request            middle band, at the tile
+2      bank request register, after the stripe      beside the bank's pin
+       offset is added and the bank arbitrated      channel
+3      the macro's own input register               bank
+4      bank output register                         beside the bank's pin
+                                                    channel
+5      return multiplexer register                  crossbar, middle band
+6      top port register for the response           middle band, at the tile
+7      tile response register                       tile, at its map pins
+=====  ===========================================  =========================
+
+The stages from edge 1 to 2 and from 4 to 5 carry the longest wires, from a
+tile's pins to a bank in the far row on the other side of the column. With
+the floorplan below that is about 95 um across and 115 um along the column,
+some 210 um in all. Each cycle lost in arbitration adds one cycle.
+
+Slots
+-----
+
+The generator writes CTU rows into slots 0, 1, 0, 1 and so on, counting every
+CTU row since the core reset, across pictures too, and every tile reads its
+rows in the same order. Both start at slot 0 after a core reset. A picture's
+last CTU row switches the slot like any other, even when it is shorter than
+64 lines. Slot states, completion and release are specified in the
+interface.
+
+Floorplan
+=========
+
+Tile outline
+------------
+
+Utilization is 56%, counting standard cells and macros over the core, and it
+fixes the tile outline at RTL freeze. The core fills the tile outline, which
+is rounded up to whole rows. We started from a planned outline of 95 x 145 um
+for 28,000 cells and checked what it implies.
+
+=============================================  ==============  ==========
+Figure                                         Value           Status
+=============================================  ==============  ==========
+outline, 95 x 145                              13,775 um2      planned
+cells and macros at 56%                        7,714 um2       planned
+macros, 2 x 16.72 x 84 + 2 x 16.72 x 42        4,213 um2       kit
+standard cells, 7,714 - 4,213                  3,501 um2       planned
+standard cells                                 28,000          planned
+average cell, 3,501 / 28,000                   0.125 um2       planned
+=============================================  ==============  ==========
+
+The width is set by the row of SRAMs and the height by area. Once synthesis
+gives the real standard-cell area ``A``, the outline area is
+``(A + 4,213) / 0.56`` and the height is that area divided by the width. The
+four SRAMs stand in a row along the tile's north (outer) edge, in back-to-back
+pairs with their pins facing open channels, the luma pair nearest the pixel
+pins. They take 4 x 16.72 = 66.9 um of the width, which leaves 28 um for
+their pin channels and halos. The feature macros reach 84 um down from the
+north edge, and the MAC array sits below them, between the feature macros
+and the map port.
+
+All signal pins are on the tile's east edge (in R0) within 25 um of its
+south-east corner, with the map port nearest the corner. The tile has 314
+signal pins, which fill 15.1 um at one pin per M4 track (0.048 um), so the
+25 um span has room for spacing. The exact order is the one the tile's pin
+script writes, and it is handed off as the tile pin order (see the
+integration notes).
+
+Die and column
+--------------
+
+The die is square. The tiles sit in the corners, ``u_tile0`` north-west at
+R0, ``u_tile1`` north-east at MY, ``u_tile2`` south-west at MX and
+``u_tile3`` south-east at R180, so that every copy's pins face the middle of
+the die. North and south tiles are separated by plain channels of 10 um, and
+a central column separates west from east.
+
+=============================================  ==============  ==========
+Figure                                         Value           Status
+=============================================  ==============  ==========
+die side, 2 x 145 + 10                         300 um          planned
+column width, 300 - 2 x 95                     110 um          planned
+middle band, 2 x 25 + 10                       60 um           derived
+bank rows, 2 x 84                              168 um          kit
+north and south ends of the column             36 um each      planned
+top area, 300 x 300 - 4 x 13,775               34,900 um2      planned
+top utilization, (11,236 + 1,750) / 34,900     37%             planned
+=============================================  ==============  ==========
+
+The die side must equal both two tile heights plus the channel and two tile
+widths plus the column, so the column width is ``2H + 10 - 2W``. The column
+holds the eight banks in two rows of four, north and south of the middle
+band, each row as two facing pairs whose pins share a channel. Four banks
+take 66.9 um of the 110 um, which leaves 43 um for the two shared channels.
+A pair brings 2 x 267 = 534 signals into its channel, and these run north or
+south to the middle band on M3, M5 and M7, which have 64 vertical tracks per
+um together. At half of those tracks a channel needs about 17 um, so the two
+channels fit with about 9 um to spare. A measured tile area that makes the
+column narrower than about 101 um must be met with a narrower and taller
+tile, not a wider column.
+
+The middle band is as tall as the pin spans that face it. A north tile's pins
+run 25 um up from the channel and a south tile's 25 um down, so the band is
+2 x 25 + 10 = 60 um and no tile pin faces the back of a bank. It holds the
+crossbar, the distributor at its west end and the merger at its east end.
+Pixel input pins sit on the west edge at the die's center line and reach the
+distributor through the west plain channel, and the output leaves through the
+east plain channel to pins on the east edge. The AXI slave, the registers and
+the map generator sit in the column's north end under the side and AXI pins.
+Clock, reset and test pins are on the south edge.
+
+The top's standard cells are planned at 14,000, at the same 0.125 um2 a cell.
+
+Routing layers
+--------------
+
+=======  ================  ===========================================
+Level    Signals           Power
+=======  ================  ===========================================
+tile     M1 to M6          supply pins on M6 straps, M5 straps across
+                           the macros' M4 supplies
+top      M1 to M7          M7 straps over the tiles joining their M6
+                           pins, M8 and M9 for power only
+=======  ================  ===========================================
+
+Clocking
+========
+
+=============  ============  ============  ==================================
+Clock port     ``func``      ``shift``     Relation
+=============  ============  ============  ==================================
+``clk``        1.0 ns        10 ns         core clock
+``axi_clk``    2.0 ns        10 ns         divided from ``clk`` by the SoC,
+                                           rising with every other ``clk``
+                                           edge
+=============  ============  ============  ==================================
+
+In mode ``func`` both ``scan_en`` and ``test_mode`` are 0, and in ``shift``
+both are 1. Both modes use 30 ps of setup and 8 ps of hold uncertainty on
+every clock, with 5% derates, early and late, on cells and nets. The SRAM
+macros have a timing view at the typical corner only, so sign-off derates
+them by 10% and every slack through a macro is an estimate.
+
+``axi_clk`` is declared in phase with ``clk``, so the paths between the two
+domains are timed as synchronous. The nearest edge pair is one ``clk`` period
+apart in both directions, so such a path has 1.0 ns. There are no
+asynchronous crossings apart from the two reset pins.
+
+The clock enters at the south edge and its root buffer sits in the middle
+band. The top's tree feeds the four tile clock pins first and delays its own
+sinks and the banks' clock pins by the tile's insertion delay, taken from the
+tile's timing view (about 85 ps is expected). Both sides of every tile port
+then see the same clock arrival. The skew this allows at the slow and fast
+corners, and the extra 6 ps of hold margin kept for flat timing, are part of
+the tile's port budgets.
+
+Resets
+======
+
+``rst_n`` (core) and ``axi_rst_n`` (AXI) are asynchronous active-low pins.
+Each is synchronized to its own clock by two plain flops in ``car_sync``, and
+every other register resets synchronously from the synchronizer output, so a
+domain asserts and releases reset on a clock edge. Each domain passes its
+synchronized reset to the other through one register of the receiving
+clock, which is a timed synchronous path because the clocks are in phase. The
+tiles receive the core reset on their ``rst_n`` pin and register it at the
+input, so they enter and leave reset at least one core cycle after the top's
+core logic. Nothing is sent to a tile in that window, because the top's side
+of every tile port is either still in reset or held idle by ``CTRL.ENABLE``,
+which a core reset clears.
+
+A domain's logic enters reset on the third rising edge of its clock after its
+pin falls. The ready registers are low from then on, so no handshake
+completes after that edge, and a transfer that completes on that very edge is
+discarded with the rest of the traffic in flight. The edge counts seen at
+the pins are given in the interface.
+
+The synchronizer's first flop may catch the falling pin mid-transition, so
+only the second low sample is certain. The AXI domain samples the core's
+reset on every other ``clk`` edge, which needs the synchronized core reset
+low for two ``clk`` cycles and therefore ``rst_n`` low across three rising
+edges. ``axi_rst_n`` needs two rising edges of ``axi_clk``. We ask the SoC
+for at least four rising edges of its own clock on each pin, which covers
+both with an edge to spare.
+
+A core reset alone clears the pipelines, FIFOs, map state and every register,
+weights included. The AXI slave keeps running and answers what it holds with
+SLVERR. An AXI reset alone clears the slave and leaves the core filtering.
+After a core reset, software restores the configuration, restarts the frame
+fetch and the decoder at the same picture and then sets ``CTRL.ENABLE``.
+
+Power and IR drop
+=================
+
+The static drop limit of 3% a rail is shared between the levels, because a
+cell in a tile sees the top's drop at the tile's M6 pins plus the drop inside
+the tile. The top's grid carries the current of all four tiles and the banks
+from the bumps, so it gets the larger part.
+
+=======  =======  ==================  =========================================
+Level    Limit    At 0.70 V           Load in the analysis
+=======  =======  ==================  =========================================
+tile     1.0%     7 mV                its own workload power, with 2 x 2.5 mW
+                                      for the 256x128 and 2 x 1.5 mW for the
+                                      256x64 macros
+top      2.0%     14 mV               its own cells, 8 x 2.5 mW for the banks,
+                                      and each tile at its own run's power
+total    3.0%     21 mV
+=======  =======  ==================  =========================================
+
+The tile's own run is the top testbench's workload (``+test=workload``)
+observed at ``dut.u_tile0``, and all four copies count at that power. That
+power includes the tile's 8 mW of SRAMs, so the macros are not counted twice.
+The package feeds the top's M9 straps from bumps 50 um apart for each rail,
+which on a 300 um die is 6 x 6 feed points a rail.
+
+Scan and cell mix
+=================
+
+Every functional flop except the reset synchronizers is on a scan chain.
+Chains keep to one clock domain, so no lockup latch is needed, and they are
+stitched by location after the first global placement. Shift runs at 100 MHz
+on both clock ports.
+
+=================  ==========  ==========================================
+Chains             Count       Contents
+=================  ==========  ==========================================
+0 to 15            4 a tile    tile ``t`` holds chains ``4t`` to ``4t+3``
+16 to 18           3           the top's ``clk`` flops
+19                 1           the top's ``axi_clk`` flops
+=================  ==========  ==========================================
+
+At most 28% of the cells at each level are SLVT. Flops are RVT, and LVT and
+SLVT cells are used for logic only where timing needs them.
+
+Port budgets
+============
+
+The tile's port budgets, the skew they allow and the hold margin kept for
+flat timing are derived in the section *Tile port budgets* of `Anoa-CAR port
+budgets <budgets.rst>`_. The tile meets them in its own sign-off, and the
+flat timing run checks them across both levels.
+
+Targets
+=======
+
+======================  ==========================  ===========================
+Target                  Limit                       Measured by
+======================  ==========================  ===========================
+map read latency        7 cycles without            map latency script
+                        contention, every tile      (simulation), flat timing
+                        port to every bank          run
+throughput              0.93 x 4 x COLUMNS / 184    ``+test=workload``
+                        (0.647 at 32)
+tile utilization        56%                         ``scripts/check_floorplan.py``
+SLVT share              28% of cells a level        the project's SLVT count
+static IR drop          1.0% tile, 2.0% top         sign-off at each level
+timing                  SS and FF, both modes,      sign-off at each level, flat
+                        5% OCV                      timing run
+======================  ==========================  ===========================
+
+The workload run prints ``FIGURE pixels_per_cycle`` (output pixels over the
+cycles from first to last output) and ``FIGURE columns`` (``COLUMNS`` from
+``car_pkg``), and the top's sign-off takes the throughput ratio from the two.
