@@ -1,0 +1,239 @@
+=======================
+Anoa-CAR verification
+=======================
+
+We verify Anoa-CAR against a reference model written from `Anoa-CAR interface
+<interface.rst>`_ alone. The model is bit-exact for everything that leaves
+the pins of ``car_top`` and knows nothing about cycles. For each bench run it
+turns a short committed definition into case files, and the top testbench
+replays those files at the pins and compares every output beat with them.
+Timing, back-pressure, resets and register accesses are the testbench's job
+and are checked there by assertions and directed sequences.
+
+Reference model
+===============
+
+``model/car_model.py`` needs Python 3.11 and NumPy and nothing else. It
+contains the following parts.
+
+* The filter, layers 1 to 3 with the 24-bit accumulator wrap, the clamps and
+  shifts, the repeated edge rows, luma minus 512 and the conditioning by map
+  entry. It works on whole arrays, so a 3840 x 72 picture takes well under a
+  second.
+* The parameter-map generator. It decodes records, applies the drop rules,
+  looks entries up, gathers quadrants and writes them into a copy of the
+  banks, with neutral fill, CTU-row and picture ends and the new-picture rule.
+* The tiles' side of the map. Each tile keeps its own count of CTU rows and
+  reads the words of its slot and stripe through the crossbar's address
+  arithmetic, so a fault in the slot sequence or in the stripe offset changes
+  the expected pixels.
+* Input beats (242 a line with halo and edge repetition), the legal stripe
+  order, and output beats (240 a line).
+
+The model is also strict about its own stimulus. Bank words start with the
+value ``0xDEADBEEF``, and reading one that was never written stops the
+generation, as does a picture whose CTU row is never completed (the tiles
+would wait forever). Every generated pixel stream is checked against the
+stripe-order and framing rules, and every planted fault must be dropped for
+the reason its definition names.
+
+========================================================  ===================================================
+Command                                                   Result
+========================================================  ===================================================
+``python3 model/car_model.py cases --out build/cases``    case files of every run (``--run NAME`` for one,
+                                                          ``--verbose`` for filter and map statistics)
+``python3 model/car_model.py selftest``                   hand-worked checks of the model, exit 1 on a failure
+``python3 model/car_model.py efficiency``                 MAC schedule for every ``COLUMNS`` from 30 to 48
+========================================================  ===================================================
+
+Case definitions
+================
+
+``tests/cases/`` holds one JSON file a run and ``sets.json``. The sets file
+names the weight sets and lookup tables. A weight set gives ``w1`` (4 x 9),
+``w2`` (4 x 4 x 9), ``w3``, ``bias2``, ``bias3`` and ``shift`` (S1, S2, S3)
+as they are programmed. Layer 1 is given as ``luma_bias1``, the bias of a
+filter that sees unsigned luma, and the model writes ``BIAS1`` as that bias
+plus 512 times the sum of the channel's weights.
+
+A run has one phase ``a``, or two (``a`` and ``b``) when the testbench
+applies a core reset between them. ``core_reset_after`` names the phase that
+the reset cuts. Each phase has these fields.
+
+=====================  ==========================================================
+Field                  Meaning
+=====================  ==========================================================
+``setup``              weight set, lookup table, ``NEUTRAL`` value and, if
+                       needed, the height writes in order
+``pictures``           one entry a picture, sent back to back, each with
+                       ``height``, ``content`` and ``records``
+``content``            ``coded`` (smooth picture with textured regions, noise
+                       and a DC step per coding block growing with QP),
+                       ``random``, or ``bands`` (ramps and flat segments)
+``records``            seed, split chances for 64, 32 and 16 blocks (raised in
+                       busy areas), QP range, random reserved bits, faults
+``bursts``             ``fixed`` with a length, or ``random`` with a seed and
+                       the largest number of bursts a line
+``expect_dropped``     the drop count the model must reach
+=====================  ==========================================================
+
+Every stripe sends the same number of bursts in each line. Otherwise the turn
+would come to a stripe that has already sent its line, and line r+1 may not
+start before every stripe has finished line r.
+
+Faults are planted in the clean coding tree. Each one carries the drop reason
+it must give (``order``, ``outside`` or ``misaligned``).
+
+=================  ==============================================================
+Fault              Record
+=================  ==============================================================
+``order``          a copy of an earlier record of the picture, with QP class
+                   changed, so placing it would change entries
+``outside``        at the CTU column of the next record and a given ``BY``
+``misaligned``     16 x 16 at an odd ``BX``, in coding order
+``corrupt_last``   the picture's last record with ``BX`` changed by an XOR mask
+=================  ==============================================================
+
+Case files
+==========
+
+Each run gets a folder, and each phase a sub-folder (``build/cases/RUN/a``).
+Every file is plain hex with one value a line and nothing else, so that
+``$readmemh`` reads it directly. An empty list is written as the single line
+``00000000000``, and its count in ``sizes.hex`` is 0.
+
+==============  ======  ===========================================================
+File            Digits  Line
+==============  ======  ===========================================================
+``setup.hex``   11      AXI write in order, bits 43:32 byte address and 31:0 data.
+                        The last one writes 1 to ``CTRL``.
+``pix.hex``     11      input beat in send order, bit 43 ``sof``, bit 42 ``eol``,
+                        bits 41:40 stripe, bits 39:0 data
+``side.hex``    16      side record in send order
+``outS.hex``    11      expected output beat of stripe S in order, bit 41 ``sof``,
+                        bit 40 ``eol``, bits 39:0 data
+``sizes.hex``   8       lines of setup, pix, side, out0 to out3, then the expected
+                        ``STATUS[1:0]`` and ``DROPPED`` at the end of the phase
+==============  ======  ===========================================================
+
+The phase that a core reset cuts has ``STATUS`` and ``DROPPED`` written as 0
+and its outputs are checked as a prefix of each stripe's stream. Every setup
+writes all the registers that the expected output depends on, so a run does
+not rely on reset values or on what a directed test left behind.
+
+Bench runs
+==========
+
+The testbench takes the run's folder from ``+test=NAME``.
+
+==================  ==============================  ==================================================
+Run                 Stimulus                        Covers
+==================  ==============================  ==================================================
+``workload``        one 3840 x 6 band, coded        sustained throughput with bursts of 8, the end
+                    picture, 64 to 8 blocks         of a picture shorter than one CTU row, activity
+                                                    for power
+``backpressure``    3840 x 8, random pixels,        random output back-pressure, bursts of 1 to 8,
+                    random reserved bits            reserved record bits ignored
+``tall``            3840 x 72, two CTU rows         a partial last CTU row, slot 1, the generator
+                                                    writing while tiles read
+``stall_map``       3840 x 6, as ``workload``       tiles waiting on a slot while side records
+                                                    arrive late and slowly
+``two_pictures``    two 3840 x 6 pictures           back-to-back pictures, the second map in slot 1,
+                                                    higher QP range in the second
+``bad_records``     two 3840 x 12 pictures,         all three drop rules, ``NEUTRAL`` fill with a
+                    ``NEUTRAL`` = ``0x907F8871``    non-default value, the new-picture rule,
+                                                    ``STATUS.REC_DROP`` and ``DROPPED`` = 4
+``full_range``      3840 x 8 ramp and flat fields   luma minus 512, bias folding, layer-1
+                    at 0, 511, 512 and 1023         accumulator wrap, output clamps at 0 and 1023
+``core_reset``      3840 x 8 cut by a core reset,   core reset in mid-traffic, full setup after it,
+                    then 3840 x 6                   a second weight set
+``axi_reset``       3840 x 8                        AXI reset in mid-traffic, the core keeps its
+                                                    configuration and finishes the picture
+``registers``       3840 x 6 after the register     ``HEIGHT`` written 2160 and then 6 through
+                    tests                           ``TILE_CFG[0x3A]`` (the later write wins)
+==================  ==============================  ==================================================
+
+The weights are chosen to look like a trained filter. Layer 1 has a
+smoothing, two Sobel and a Laplacian kernel, layer 2 mixes them into
+rectified detail channels, and layer 3 gives a correction of a few codes.
+With ``--verbose`` the model prints the spread of every channel. On the
+workload run, every layer-1 channel takes at least 94 of its 128 levels with
+under 1% clamped, the correction stays within -23 to +20 codes, and 92% of the
+output pixels change while none is clamped.
+
+In ``full_range`` layer 1 has channels whose weight sums are 32, 27 and -36,
+so luma 511 and 512 give different features, and one channel whose bias puts
+the accumulator 32,000 below the 24-bit limit, so it wraps from luma 764
+up and the feature drops from 127 to 0. The lookup table is neutral there, so a
+difference points at layer 1.
+
+Design review
+=============
+
+=============  ===============================================================================
+Finding        Covered by
+=============  ===============================================================================
+R1             ``backpressure`` with random ``pix_out_ready``, and the full-receiver assertion
+R2             ``stall_map``, ``tall`` and ``two_pictures`` (generator writes during tile reads)
+R3             ``tall`` (72 lines), ``two_pictures``, ``workload`` ending by itself
+R4, R12        ``bad_records``
+R5             ``full_range``
+R6, R13        ``core_reset`` and ``axi_reset``, with an access in the first cycle after each
+R7, R16        ``core_reset``
+R8             ``workload`` and the distributor's order assertion
+R9             every run (line buffers), ``core_reset`` phase ``b`` rewriting slot 0
+R14            ``two_pictures`` and ``bad_records`` (pictures of one CTU row each)
+R15            ``tall`` and every six-line run (rows closed by their last block)
+R10, R11, R17  timing, floorplan and IR checks, not the testbench
+=============  ===============================================================================
+
+Model self test
+===============
+
+``selftest`` runs small cases worked out by hand. All-zero weights give
+output equal to input, the neutral entry leaves T unchanged and a known pixel
+goes through all three layers to 622. Other cases cover luma 511 against
+512, a wrapping ``BIAS3``, edge rows at the top and bottom of a six-line
+picture, the coding-order index (block (13, 10) is 3929), lookup indices,
+record packing, the drop rules, a single dropped record leaving neutral
+entries, the new-picture rule on a 72-line picture, slots 0, 1, 0 over three
+pictures, beat packing and the order checker. One case also evaluates the
+formulas pixel by pixel, with random weights and entries, against the array
+version. A wrong expected value, or a broken line in the index, halo, edge-row,
+slot or wrap code, makes the self test fail with exit code 1.
+
+MAC schedule
+============
+
+A tile spends ``K = ceil(184 / COLUMNS)`` cycles on each step. We take a line
+as 962 steps plus 12 steps of overhead for the line start, halo and map
+wait. That overhead is an assumption until the workload run measures it.
+``efficiency`` prints every ``COLUMNS`` from 30 to 48, and these are the
+values near the plan.
+
+=======  ===  ===========  =====================  ====================
+COLUMNS  K    Utilization  Four tiles (px/cycle)  Ratio to 4 x C / 184
+=======  ===  ===========  =====================  ====================
+30       7    87.6%        0.563                  0.864
+31       6    98.9%        0.657                  0.975
+32       6    95.8%        0.657                  0.945
+33       6    92.9%        0.657                  0.916
+37       5    99.5%        0.789                  0.980
+46       4    100.0%       0.986                  0.986
+=======  ===  ===========  =====================  ====================
+
+At the planned 32 columns the ratio is 0.945 against the 0.93 target, so the
+overhead may grow to 27 steps a line before the target is missed.
+Utilization reaches 95% at 31, 32, 37, 38, 46, 47 and 48 columns.
+
+Limits
+======
+
+The model gives no cycle counts, latencies or ready patterns, and the
+testbench checks those. No case file makes a framing error, so
+``STATUS.FRAME_ERR`` is left to directed tests. No run changes weights during
+a picture, and the runs keep every shift at 8 or below (the self test covers
+larger ones). Only ``core_reset`` writes a map slot a second time,
+and only when phase ``a`` has written its slot before the reset, so slot
+reuse without a reset is not covered. The case files depend on NumPy's PCG64
+streams and are regenerated by ``make``, never committed.
