@@ -1,0 +1,161 @@
+// Luma line buffer and the layer-1 window. Two memories hold the two stored
+// lines, six pixels a word, and each step moves one column into the 3x3
+// window, with the bottom row taken from the input beat. The incoming line is
+// gathered a word at a time and written over the oldest line after that word
+// has been read.
+module car_tile_luma_buffer
+  import car_pkg::*;
+#(
+  parameter int CENTER_DELAY = 3,
+  parameter int CARRY_STAGES = 2,
+  parameter int PHASES = 13
+)(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // next step
+  input  logic                          launch,
+  input  logic [PHASES-1:0]             phase,
+  input  logic                          luma_column_valid,
+  input  logic [2:0]                    luma_lane,
+  input  logic [7:0]                    luma_word,
+  input  logic                          luma_read_next,
+  input  logic                          luma_write,
+  input  logic                          luma_top_clamp,
+  input  logic                          luma_top_select,
+  input  logic                          input_needed,
+  input  logic [1:0]                    input_lane,
+  input  logic                          first_word_read,
+  input  logic [BEAT_BITS-1:0]          input_beat,
+
+  // layer-1 operands, luma minus 512, row-major taps
+  output logic signed [PIXEL_BITS-1:0]  window [9],
+
+  // center pixel for the layer-3 add
+  output logic [PIXEL_BITS-1:0]         center_pixel
+);
+
+  localparam int K = STEP_CYCLES;
+
+  logic [63:0]           read_data [2];
+  logic [63:0]           stored_word [2];
+  logic                  read_now;
+  logic                  read_capture;
+  logic [7:0]            read_address;
+  logic                  write_pending;
+  logic                  write_now;
+  logic                  write_select;
+  logic [7:0]            write_address;
+  logic [PIXEL_BITS-1:0] gather [6];
+  logic [PIXEL_BITS-1:0] pixel [3];
+  logic [PIXEL_BITS-1:0] top_stored;
+  logic [PIXEL_BITS-1:0] middle_stored;
+  logic [PIXEL_BITS-1:0] input_pixel;
+  logic [PIXEL_BITS-1:0] history [CENTER_DELAY];
+  logic [PIXEL_BITS-1:0] carry [CARRY_STAGES];
+  logic                  write_delay;
+
+  // column select
+  always_comb begin
+    top_stored = '0;
+    middle_stored = '0;
+    for (int lane = 0; lane < 6; lane++) begin
+      if (luma_lane == 3'(lane)) begin
+        top_stored = stored_word[luma_top_select][PIXEL_BITS*lane +: PIXEL_BITS];
+        middle_stored = stored_word[!luma_top_select][PIXEL_BITS*lane +: PIXEL_BITS];
+      end
+    end
+  end
+
+  assign input_pixel = input_beat[PIXEL_BITS*input_lane +: PIXEL_BITS];
+  assign pixel[0] = luma_top_clamp ? middle_stored : top_stored;
+  assign pixel[1] = middle_stored;
+  assign pixel[2] = input_needed ? input_pixel : middle_stored;
+
+  // Window columns shift west on every launch. The top bit is inverted on the
+  // way in, which turns luma into the signed operand luma minus 512.
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      for (int row = 0; row < 3; row++) begin
+        window[3*row] <= window[3*row+1];
+        window[3*row+1] <= window[3*row+2];
+        window[3*row+2] <= {!pixel[row][PIXEL_BITS-1], pixel[row][PIXEL_BITS-2:0]};
+      end
+    end
+  end
+
+  // Center pixel for layer 3. The history holds the top row of the columns
+  // that have left the window, and the carry registers keep the pixel of a
+  // launched step until its layer-3 result comes out.
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      history[0] <= {!window[0][PIXEL_BITS-1], window[0][PIXEL_BITS-2:0]};
+      for (int index = 1; index < CENTER_DELAY; index++)
+        history[index] <= history[index-1];
+      carry[0] <= history[CENTER_DELAY-1];
+    end
+    for (int stage = 1; stage < CARRY_STAGES; stage++) begin
+      if (phase[stage*K-1])
+        carry[stage] <= carry[stage-1];
+    end
+  end
+
+  assign center_pixel = carry[CARRY_STAGES-1];
+
+  // incoming line, six pixels a word
+  always_ff @(posedge clk) begin
+    if (launch && input_needed && luma_column_valid)
+      gather[luma_lane] <= input_pixel;
+  end
+
+  // memory access schedule
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_now <= 1'b0;
+      read_capture <= 1'b0;
+      write_pending <= 1'b0;
+      write_now <= 1'b0;
+      write_delay <= 1'b0;
+    end else begin
+      read_now <= (launch && luma_read_next) || first_word_read;
+      read_capture <= read_now;
+      write_pending <= launch && luma_write;
+      write_delay <= write_pending;
+      write_now <= write_delay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_word_read)
+      read_address <= '0;
+    else if (launch)
+      read_address <= luma_word + 8'd1;
+    if (launch) begin
+      write_address <= luma_word;
+      write_select <= luma_top_select;
+    end
+  end
+
+  for (genvar memory = 0; memory < 2; memory++) begin : g_memory
+    logic enable;
+    logic write;
+
+    assign write = write_now && write_select == memory[0];
+    assign enable = read_now || write;
+
+    car_sram_256x64 u_sram (
+      .clk(clk),
+      .enable(enable),
+      .write(write),
+      .addr(write ? write_address : read_address),
+      .wdata({4'd0, gather[5], gather[4], gather[3], gather[2], gather[1], gather[0]}),
+      .rdata(read_data[memory])
+    );
+
+    always_ff @(posedge clk) begin
+      if (read_capture)
+        stored_word[memory] <= read_data[memory];
+    end
+  end
+
+endmodule
