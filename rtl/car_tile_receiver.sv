@@ -116,6 +116,6 @@ module car_tile_receiver
       error <= 1'b1;
   end
 
-  beat_at_full_receiver: assert property (@(posedge clk) disable iff (!rst_n) !overflow);
+  beat_at_full_receiver: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !overflow);
 
 endmodule

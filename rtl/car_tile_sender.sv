@@ -92,6 +92,6 @@ module car_tile_sender
     end
   end
 
-  push_into_full_queue: assert property (@(posedge clk) disable iff (!rst_n) !(push && fill == 3'(DEPTH) && !send));
+  push_into_full_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && fill == 3'(DEPTH) && !send));
 
 endmodule

@@ -276,9 +276,9 @@ module car_top_crossbar
       assign returning[bank] = out_valid[bank] && (out_tile[bank] == 2'(tile));
     end
 
-    one_return: assert property (@(posedge clk) disable iff (core_reset)
+    one_return: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
       (returning != '0) |-> (returning & (returning - 1'b1)) == '0);
-    one_outstanding: assert property (@(posedge clk) disable iff (core_reset)
+    one_outstanding: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
       tile_req_valid[tile] |-> !pending[tile]);
   end
 

@@ -185,6 +185,6 @@ module car_top_distributor
     end
   end
 
-  stripe_order: assert property (@(posedge clk) disable iff (core_reset) in_valid |-> burst_ok && line_ok);
+  stripe_order: assert property (@(posedge clk) disable iff (core_reset !== 1'b0) in_valid |-> burst_ok && line_ok);
 
 endmodule

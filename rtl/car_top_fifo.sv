@@ -43,7 +43,7 @@ module car_top_fifo #(
 
   assign head = entries[read_pointer];
 
-  no_overflow: assert property (@(posedge clk) disable iff (reset) push |-> (count != COUNT_BITS'(DEPTH)) || pop);
-  no_underflow: assert property (@(posedge clk) disable iff (reset) pop |-> count != '0);
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> (count != COUNT_BITS'(DEPTH)) || pop);
+  no_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |-> count != '0);
 
 endmodule

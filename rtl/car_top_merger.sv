@@ -79,7 +79,7 @@ module car_top_merger
       .count(count[tile])
     );
 
-    full_receiver: assert property (@(posedge clk) disable iff (core_reset)
+    full_receiver: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
       captured_valid[tile] && (count[tile] == COUNT_BITS'(RECEIVER_DEPTH)) |-> pop[tile]);
   end
 
