@@ -1,0 +1,56 @@
+{
+  "top": "car_tile",
+  "files": [
+    "rtl/car_pkg.sv",
+    "rtl/car_sram_256x128.sv",
+    "rtl/car_sram_256x64.sv",
+    "rtl/car_clock_gate.sv",
+    "rtl/car_sync.sv",
+    "rtl/car_tile_config.sv",
+    "rtl/car_tile_feature_buffer.sv",
+    "rtl/car_tile_luma_buffer.sv",
+    "rtl/car_tile_mac_array.sv",
+    "rtl/car_tile_mac_column.sv",
+    "rtl/car_tile_map_fetch.sv",
+    "rtl/car_tile_receiver.sv",
+    "rtl/car_tile_requant.sv",
+    "rtl/car_tile_sender.sv",
+    "rtl/car_tile_sequencer.sv",
+    "rtl/car_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/car_tile/config.mk",
+    "sdc": [
+      "constraints/car_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,61 @@
+# car_tile physical flow settings, read by the OpenROAD flow scripts
+
+export DESIGN_NAME      = car_tile
+export DESIGN_NICKNAME  = car_tile
+export PLATFORM         = asap7
+export PROJECT_DIR     ?= $(abspath $(DESIGN_DIR)/../..)
+export FLOW_SCRIPTS_DIR = $(PROJECT_DIR)/flow/scripts
+
+# libraries
+export CORNER         = WC
+export ASAP7_USE_VT   = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# The platform sets DONT_USE_CELLS after this file, so the list is forced here.
+# Flops stay RVT, and every flop has a scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                                 DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL* \
+                                 DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
+
+# constraints
+export SDC_FILE      = $(PROJECT_DIR)/constraints/car_tile_func.sdc
+
+# floorplan
+# The width is set by the row of SRAMs and the height by the utilization of the
+# synthesized cells and SRAMs. TILE_OUTLINE holds the DIE_AREA and CORE_AREA
+# that scripts/tile_outline.py derives from the netlist. The core stands 1.08 um
+# inside the outline, because rails that reach the edge become M1 and M2 pins.
+export TILE_WIDTH        = 95
+export TILE_UTILIZATION  = 56
+export TILE_MARGIN       = 1.08
+include $(TILE_OUTLINE)
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export SRAM_CHANNEL      = 6
+export SRAM_HALO_Y       = 2
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export TAPCELL_TCL         = $(DESIGN_DIR)/tapcell.tcl
+export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
+
+# pins
+export PIN_SPAN        = 25
+export IO_PLACER_H     = M4 M6
+export IO_PLACER_V     = M5
+export IO_CONSTRAINTS  = $(DESIGN_DIR)/pins.tcl
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks -corner_avoidance 0.5
+
+# scan
+export SCAN_CHAINS         = 0:clk 1:clk 2:clk 3:clk
+export SCAN_SKIP_INSTANCES =
+export POST_FLOORPLAN_TCL            = $(FLOW_SCRIPTS_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
+
+# placement
+export PLACE_DENSITY          = 0.68
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS_DIR)/buffer_static_ports.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS_DIR)/repair_placed.tcl
