@@ -109,7 +109,7 @@ MAC array and schedule
 ======================
 
 The array has ``COLUMNS`` columns of signed 10-bit by 8-bit multipliers with
-24-bit accumulators (``car_pkg``, planned 32, accepted 30 to 48). One step
+24-bit accumulators (``car_pkg``, planned 32, accepted 30 to 48, set to 31). One step
 of the fixed schedule handles one feature position and one output pixel,
 which is 36 MACs of layer 1, 144 of layer 2 and 4 of layer 3, 184 in all. A
 step takes
@@ -145,29 +145,41 @@ COLUMNS    K    MAC slots/step   Busy         95% rule
 48         4    192              95.8%        meets
 =========  ===  ===============  ===========  ===========
 
-At the planned 32 columns a step leaves 8 of its 192 slots idle. Moving to
-another size means moving to one of the rows that meet the rule, so after 32
-the next useful sizes are 37 and 46. The reference model computes the same
-figure for every ``COLUMNS`` in the range.
+The RTL builds ceil(184 / K) columns, which is all the columns that a step of
+K cycles can use, so every ``COLUMNS`` with the same K gives the same array.
+At the planned 32 columns K is 6 and the array has 31 columns, which is why
+the package sets ``COLUMNS`` to 31. The reference model computes the same
+figures for every ``COLUMNS`` in the range.
+
+We set the size at the first synthesis, to come nearest the estimate of 28,000
+cells a tile among the sizes that meet the 95% rule (run T1 in the run table):
+
+=========  ===  ===========  =============
+COLUMNS    K    Tile cells   Registers
+=========  ===  ===========  =============
+31 (32)    6    27,703       6,593
+37         5    31,598       7,090
+46         4    35,103       7,625
+=========  ===  ===========  =============
 
 Throughput
 ==========
 
 The target is 0.93 x 4 x COLUMNS / 184 output pixels a cycle, first output
-to last, over a 3840-wide six-line band. At 32 columns that is 0.647 pixels a
-cycle for the chip, or 0.1617 for each tile. A tile therefore has a budget of
-960 / 0.1617 = 5,935 cycles for each 960-pixel output line.
+to last, over a 3840-wide six-line band. At 31 columns that is 0.627 pixels a
+cycle for the chip, or 0.1567 for each tile. A tile therefore has a budget of
+960 / 0.1567 = 6,126 cycles for each 960-pixel output line.
 
 ===========================================  ===========
-Per tile and output line (COLUMNS 32)        Cycles
+Per tile and output line (COLUMNS 31)        Cycles
 ===========================================  ===========
-ideal, 960 x 184 / 32                        5,520
+ideal, 960 x 184 / 31                        5,698
 schedule, 962 steps x 6                      5,772
-budget from the target                       5,935
-left for line-end drain and map waits        163
+budget from the target                       6,126
+left for line-end drain and map waits        354
 ===========================================  ===========
 
-The 163 cycles bound the pipeline depth that layers 2 and 3 drain at every
+The 354 cycles bound the pipeline depth that layers 2 and 3 drain at every
 line end, together with any cycle lost to a late map word. Over the six-line
 band the schedule alone gives 23,040 / (6 x 5,772) = 0.665 pixels a cycle.
 The input side is not a limit. The shared input port needs 4 x 242 beats per
@@ -202,7 +214,7 @@ of a quadrant lie 120 words apart, in one bank, so the generator writes a
 quadrant as four accesses to that bank.
 
 A tile needs one map word every 32 pixels, that is every 32 steps or 192
-cycles at ``COLUMNS`` 32. With one word prefetched ahead, a read of 7 cycles,
+cycles at ``COLUMNS`` 31. With one word prefetched ahead, a read of 7 cycles,
 or 11 when it loses to all four other requesters of its bank, is hidden.
 
 Map read latency
@@ -467,7 +479,7 @@ map read latency        7 cycles without            map latency script
                         contention, every tile      (simulation), flat timing
                         port to every bank          run
 throughput              0.93 x 4 x COLUMNS / 184    ``+test=workload``
-                        (0.647 at 32)
+                        (0.627 at 31)
 tile utilization        56%                         ``scripts/check_floorplan.py``
 SLVT share              28% of cells a level        the project's SLVT count
 static IR drop          1.0% tile, 2.0% top         sign-off at each level

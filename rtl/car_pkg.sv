@@ -1,7 +1,7 @@
 package car_pkg;
 
   // MAC array size
-  localparam int COLUMNS = 32;
+  localparam int COLUMNS = 31;
   localparam int MACS_PER_PIXEL = 184;
   localparam int STEP_CYCLES = (MACS_PER_PIXEL + COLUMNS - 1) / COLUMNS;
 
