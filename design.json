@@ -6,6 +6,7 @@
     "rtl/car_sram_256x64.sv",
     "rtl/car_clock_gate.sv",
     "rtl/car_sync.sv",
+    "rtl/car_check_arm.sv",
     "rtl/car_tile_config.sv",
     "rtl/car_tile_feature_buffer.sv",
     "rtl/car_tile_luma_buffer.sv",

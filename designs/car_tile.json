@@ -6,6 +6,7 @@
     "rtl/car_sram_256x64.sv",
     "rtl/car_clock_gate.sv",
     "rtl/car_sync.sv",
+    "rtl/car_check_arm.sv",
     "rtl/car_tile_config.sv",
     "rtl/car_tile_feature_buffer.sv",
     "rtl/car_tile_luma_buffer.sv",
@@ -31,7 +32,43 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "car_top_tb",
+    "files": [
+      "rtl/car_top_arbiter.sv",
+      "rtl/car_check_arm.sv",
+      "rtl/car_top_axi.sv",
+      "rtl/car_top_crossbar.sv",
+      "rtl/car_top_distributor.sv",
+      "rtl/car_top_fifo.sv",
+      "rtl/car_top_generator.sv",
+      "rtl/car_top_merger.sv",
+      "rtl/car_top_regs.sv",
+      "rtl/car_top_reset.sv",
+      "rtl/car_top.sv",
+      "tb/car_tb_pin_checks.sv",
+      "tb/car_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=stall_map",
+      "+test=tall",
+      "+test=two_pictures",
+      "+test=bad_records",
+      "+test=full_range",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=registers",
+      "+test=slot_reuse"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": null,
   "macros": [

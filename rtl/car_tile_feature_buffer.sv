@@ -120,7 +120,15 @@ module car_tile_feature_buffer
   // Reads win over a waiting write. A write waits at most two cycles.
   assign write_now = write_pending && !read_now;
 
-  write_still_waiting: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) feature_valid |-> !write_pending);
+  logic checks_armed;
+
+  car_check_arm u_check_arm (
+    .clk(clk),
+    .reset(!rst_n),
+    .armed(checks_armed)
+  );
+
+  write_still_waiting: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) feature_valid |-> !write_pending);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

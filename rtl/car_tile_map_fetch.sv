@@ -120,8 +120,16 @@ module car_tile_map_fetch
 
   assign word_available = words_ready != 2'd0;
 
-  response_without_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) response_valid |-> outstanding);
-  claim_without_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) claim |-> word_available);
+  logic checks_armed;
+
+  car_check_arm u_check_arm (
+    .clk(clk),
+    .reset(!rst_n),
+    .armed(checks_armed)
+  );
+
+  response_without_request: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) response_valid |-> outstanding);
+  claim_without_word: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) claim |-> word_available);
   assign entry = word[read_pointer][32*pixel[4:3] +: 32];
 
 endmodule

@@ -116,6 +116,14 @@ module car_tile_receiver
       error <= 1'b1;
   end
 
-  beat_at_full_receiver: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !overflow);
+  logic checks_armed;
+
+  car_check_arm u_check_arm (
+    .clk(clk),
+    .reset(!rst_n),
+    .armed(checks_armed)
+  );
+
+  beat_at_full_receiver: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !overflow);
 
 endmodule

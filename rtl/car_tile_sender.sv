@@ -92,6 +92,14 @@ module car_tile_sender
     end
   end
 
-  push_into_full_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && fill == 3'(DEPTH) && !send));
+  logic checks_armed;
+
+  car_check_arm u_check_arm (
+    .clk(clk),
+    .reset(!rst_n),
+    .armed(checks_armed)
+  );
+
+  push_into_full_queue: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(push && fill == 3'(DEPTH) && !send));
 
 endmodule

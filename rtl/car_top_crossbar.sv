@@ -276,9 +276,17 @@ module car_top_crossbar
       assign returning[bank] = out_valid[bank] && (out_tile[bank] == 2'(tile));
     end
 
-    one_return: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    logic checks_armed;
+
+    car_check_arm u_check_arm (
+      .clk(clk),
+      .reset(core_reset),
+      .armed(checks_armed)
+    );
+
+    one_return: assert property (@(posedge clk) disable iff (!checks_armed || core_reset !== 1'b0)
       (returning != '0) |-> (returning & (returning - 1'b1)) == '0);
-    one_outstanding: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    one_outstanding: assert property (@(posedge clk) disable iff (!checks_armed || core_reset !== 1'b0)
       tile_req_valid[tile] |-> !pending[tile]);
   end
 

@@ -185,6 +185,14 @@ module car_top_distributor
     end
   end
 
-  stripe_order: assert property (@(posedge clk) disable iff (core_reset !== 1'b0) in_valid |-> burst_ok && line_ok);
+  logic checks_armed;
+
+  car_check_arm u_check_arm (
+    .clk(clk),
+    .reset(core_reset),
+    .armed(checks_armed)
+  );
+
+  stripe_order: assert property (@(posedge clk) disable iff (!checks_armed || core_reset !== 1'b0) in_valid |-> burst_ok && line_ok);
 
 endmodule

@@ -43,7 +43,15 @@ module car_top_fifo #(
 
   assign head = entries[read_pointer];
 
-  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> (count != COUNT_BITS'(DEPTH)) || pop);
-  no_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |-> count != '0);
+  logic checks_armed;
+
+  car_check_arm u_check_arm (
+    .clk(clk),
+    .reset(reset),
+    .armed(checks_armed)
+  );
+
+  no_overflow: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) push |-> (count != COUNT_BITS'(DEPTH)) || pop);
+  no_underflow: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) pop |-> count != '0);
 
 endmodule

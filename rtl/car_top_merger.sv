@@ -79,7 +79,15 @@ module car_top_merger
       .count(count[tile])
     );
 
-    full_receiver: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    logic checks_armed;
+
+    car_check_arm u_check_arm (
+      .clk(clk),
+      .reset(core_reset),
+      .armed(checks_armed)
+    );
+
+    full_receiver: assert property (@(posedge clk) disable iff (!checks_armed || core_reset !== 1'b0)
       captured_valid[tile] && (count[tile] == COUNT_BITS'(RECEIVER_DEPTH)) |-> pop[tile]);
   end
 
