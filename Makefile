@@ -8,11 +8,11 @@ export FLOW_HOME
 include $(PROJECT_DIR)/tools/tools.mk
 
 .PHONY: help ci synth-tile place-tile report-tile image-tile sdc-tile sdc-one-tile equiv-tile early-tile \
-        check-tile check-bad ci-tile clean-tile
+        check-tile check-bad ci-tile clean-tile views-tile cts-tile route-tile final-tile image-route-tile report-route-tile
 
 help:
 	@echo "make ci           every CI step of every level"
-	@echo "make ci-tile      tile flow through placement, with every CI check of the tile"
+	@echo "make ci-tile      tile flow to GDS and views, with every CI check of the tile"
 	@echo "make synth-tile   synthesis of car_tile"
 	@echo "make place-tile   floorplan, scan and placement of car_tile"
 	@echo "make image-tile   picture of the placed tile"
@@ -21,6 +21,12 @@ help:
 	@echo "make early-tile   signoff --early on the placed DEF"
 	@echo "make check-tile   floorplan, scan and SLVT checks on the placed tile"
 	@echo "make check-bad    the same checks must fail on tests/bad"
+	@echo "make cts-tile     clock tree and repair at both corners"
+	@echo "make route-tile   global and detailed routing, antennas and fill"
+	@echo "make final-tile   final database, DEF and merged GDS"
+	@echo "make report-route-tile  extracted timing, antennas and area of the routed tile"
+	@echo "make image-route-tile   picture of the routed tile"
+	@echo "make views-tile   abstract, timing views and insertion delay (TILE_VIEW_STAGE=3_place for early ones)"
 
 # tile
 TILE         := $(BUILD)/car_tile
@@ -28,20 +34,48 @@ TILE_CONFIG  := $(PROJECT_DIR)/flow/car_tile/config.mk
 TILE_FLOW    := $(TILE)/flow
 TILE_RESULTS := $(TILE_FLOW)/results/asap7/car_tile/base
 TILE_SDC     := $(PROJECT_DIR)/constraints/car_tile_func.sdc
+TILE_FLOW_SDC := $(PROJECT_DIR)/constraints/car_tile_flow.sdc
 TILE_FILES   ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/designs/car_tile.json'))['files']))")
 config_value = $(shell sed -n 's/^export $(1) *= *//p' $(TILE_CONFIG))
-TILE_INPUTS  := $(TILE_CONFIG) $(wildcard $(PROJECT_DIR)/flow/car_tile/*.tcl) \
-                $(wildcard $(PROJECT_DIR)/flow/scripts/*.tcl) $(TILE_SDC)
+TILE_PLACE_FILES := $(foreach name,macros pins tapcell pdn layer_rc,$(PROJECT_DIR)/flow/car_tile/$(name).tcl) \
+                    $(foreach name,scan_swap scan_stitch buffer_static_ports repair_placed, \
+                      $(PROJECT_DIR)/flow/scripts/$(name).tcl) $(TILE_SDC) $(TILE_FLOW_SDC)
 
 TILE_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_FLOW) TILE_OUTLINE=$(TILE)/outline.mk \
                  NUM_CORES=$(THREADS) $(FLOW_TOOL_ARGS)
 
-$(TILE)/rtl.f: $(PROJECT_DIR)/designs/car_tile.json $(TILE_FILES)
+# Each stage reruns when the content of its settings or files changes, not
+# their dates. A stamp holds their digest and is rewritten only on a change.
+TILE_STAMPS := $(TILE)/stamps
+stage_stamp  = python3 $(PROJECT_DIR)/scripts/stage_stamp.py $@ --config $(TILE_CONFIG)
+
+# Settings of the clock tree stage. Every other setting counts for placement,
+# and the stages after the tree take the platform's defaults.
+TILE_CTS_VARS := CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+
+.PHONY: FORCE
+FORCE:
+
+$(TILE_STAMPS)/synth.sha: FORCE
+	@$(stage_stamp) --files $(PROJECT_DIR)/designs/car_tile.json $(TILE_FILES) $(TILE_SDC) $(PROJECT_DIR)/tools/synth.tcl
+
+$(TILE_STAMPS)/outline.sha: FORCE
+	@$(stage_stamp) --vars "TILE_HEIGHT TILE_UTILIZATION TILE_MARGIN IO_PLACER_H" \
+	  --files $(PROJECT_DIR)/scripts/tile_outline.py $(PROJECT_DIR)/scripts/tracks.py
+
+$(TILE_STAMPS)/place.sha: FORCE
+	@$(stage_stamp) --all-but "$(TILE_CTS_VARS)" \
+	  --files $(TILE_PLACE_FILES)
+
+$(TILE_STAMPS)/cts.sha: FORCE
+	@$(stage_stamp) --vars "$(TILE_CTS_VARS)" --files $(PROJECT_DIR)/flow/car_tile/post_cts.tcl
+
+$(TILE)/rtl.f: $(TILE_STAMPS)/synth.sha
 	mkdir -p $(TILE)
 	printf '%s\n' $(TILE_FILES) > $@
 
-$(TILE)/synth/car_tile.v: $(TILE)/rtl.f $(TILE_SDC) $(PROJECT_DIR)/tools/synth.tcl
+$(TILE)/synth/car_tile.v: $(TILE)/rtl.f
 	rm -rf $(TILE)/synth
 	cd $(PROJECT_DIR) && $(call synthesize,car_tile,$(TILE)/synth,$(TILE_SDC),$(TILE)/rtl.f) > $(TILE)/synth.log 2>&1 \
 	  || { tail -20 $(TILE)/synth.log; exit 1; }
@@ -50,17 +84,17 @@ $(TILE)/synth/car_tile.v: $(TILE)/rtl.f $(TILE_SDC) $(PROJECT_DIR)/tools/synth.t
 
 synth-tile: $(TILE)/synth/car_tile.v
 
-$(TILE)/outline.mk: $(TILE)/synth/car_tile.v $(TILE_CONFIG)
+$(TILE)/outline.mk: $(TILE)/synth/car_tile.v $(TILE_STAMPS)/outline.sha
 	python3 $(PROJECT_DIR)/scripts/tile_outline.py $< \
-	  --width $(call config_value,TILE_WIDTH) --utilization $(call config_value,TILE_UTILIZATION) \
-	  --margin $(call config_value,TILE_MARGIN) > $@
+	  --height $(call config_value,TILE_HEIGHT) --utilization $(call config_value,TILE_UTILIZATION) \
+	  --margin $(call config_value,TILE_MARGIN) --pin-layers "$(call config_value,IO_PLACER_H)" > $@
 	cat $@
 
-$(TILE_RESULTS)/3_place.odb: $(TILE)/synth/car_tile.v $(TILE)/outline.mk $(TILE_INPUTS)
+$(TILE_RESULTS)/3_place.odb: $(TILE)/synth/car_tile.v $(TILE)/outline.mk $(TILE_STAMPS)/place.sha
 	rm -rf $(TILE_FLOW)
 	mkdir -p $(TILE_RESULTS)
 	cp $(TILE)/synth/car_tile.v $(TILE_RESULTS)/1_2_yosys.v
-	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	cp $(TILE_FLOW_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
 	$(TILE_FLOW_MAKE) -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc place
 
 place-tile: $(TILE_RESULTS)/3_place.odb
@@ -72,13 +106,23 @@ $(TILE)/placed.def: $(TILE_RESULTS)/3_place.odb $(PROJECT_DIR)/flow/scripts/repo
 
 report-tile: $(TILE)/placed.def
 
+TILE_IMAGE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+
 $(TILE)/car_tile_placed.png: $(TILE)/placed.def $(PROJECT_DIR)/flow/scripts/save_image.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
-	  LEF_FILES="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef" \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ LEF_FILES="$(TILE_IMAGE_LEFS)" \
 	  openroad -exit -no_splash $(PROJECT_DIR)/flow/scripts/save_image.tcl > $(TILE)/image.log 2>&1 \
 	  || { tail -20 $(TILE)/image.log; exit 1; }
 
 image-tile: $(TILE)/car_tile_placed.png
+
+$(TILE)/car_tile_routed.png: $(TILE_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/scripts/save_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TILE_RESULTS)/6_final.def IMAGE_FILE=$@ LEF_FILES="$(TILE_IMAGE_LEFS)" \
+	  openroad -exit -no_splash $(PROJECT_DIR)/flow/scripts/save_image.tcl > $(TILE)/image_routed.log 2>&1 \
+	  || { tail -20 $(TILE)/image_routed.log; exit 1; }
+
+image-route-tile: $(TILE)/car_tile_routed.png
 
 # Each mode's SDC is read alone against the placed design.
 CHECK_SDC ?= $(TILE_SDC)
@@ -93,16 +137,75 @@ sdc-tile: $(TILE_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory sdc-one-tile CHECK_SDC=$(PROJECT_DIR)/constraints/car_tile_shift.sdc
 	python3 $(PROJECT_DIR)/scripts/check_flow_log.py $(TILE_FLOW)/logs/asap7/car_tile/base/*.log
 
+# clock tree, routing and finishing, each from the stage before it
+TILE_KEEP_SYNTH = -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_STAMPS)/cts.sha
+	$(TILE_FLOW_MAKE) $(TILE_KEEP_SYNTH) do-cts
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb
+	$(TILE_FLOW_MAKE) $(TILE_KEEP_SYNTH) do-route
+
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
+	$(TILE_FLOW_MAKE) $(TILE_KEEP_SYNTH) do-finish
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
+	$(TILE_FLOW_MAKE) $(TILE_KEEP_SYNTH) do-gds
+
+$(TILE)/route_summary.txt: $(TILE_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/scripts/report_route.tcl
+	ROUTE_OUT=$(TILE) ROUTE_SDC=$(TILE_FLOW_SDC) $(TILE_FLOW_MAKE) run \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/report_route.tcl RUN_LOG_NAME_STEM=report_route > /dev/null
+	grep -h "^Total  *[0-9]" $(TILE_FLOW)/logs/asap7/car_tile/base/5_1_grt.log | tail -1
+	grep -h "Number of violations" $(TILE_FLOW)/logs/asap7/car_tile/base/5_2_route.log | tail -1
+	cat $@
+
+report-route-tile: $(TILE)/route_summary.txt
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(TILE_RESULTS)/6_final.def --config $(TILE_CONFIG) --scan-only
+	python3 $(PROJECT_DIR)/scripts/pin_tracks.py $(TILE_RESULTS)/6_final.def
+
+cts-tile: $(TILE_RESULTS)/4_cts.odb
+route-tile: $(TILE_RESULTS)/5_route.odb
+final-tile: $(TILE_RESULTS)/6_final.gds
+
+# Views for the top: an abstract and one timing model a corner, each corner in
+# a session of its own. The driving cell stays out of the SDC, because the
+# model would count it into every arc.
+TILE_VIEWS      := $(TILE)/views
+TILE_VIEW_STAGE ?= 6_final
+TILE_VIEW_SDC   := $(TILE_VIEWS)/car_tile_views.sdc
+view_corner     = $(TILE_FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl \
+                  RUN_LOG_NAME_STEM=views_$(1) CORNER=$(2) CORNERS= VIEW_SOURCE=$(TILE_VIEW_STAGE) \
+                  VIEW_SDC=$(TILE_VIEW_SDC) VIEW_LIBRARY=car_tile_$(1) VIEW_LIB=$(TILE_VIEWS)/car_tile_$(1).lib \
+                  VIEW_LEF=$(3) VIEW_CORNER=$(1) VIEW_INSERTION=$(TILE_VIEWS)/insertion_$(1).txt > /dev/null
+
+$(TILE_VIEW_SDC): $(TILE_SDC)
+	mkdir -p $(TILE_VIEWS)
+	sed '/set_driving_cell/d' $< > $@
+
+views-tile: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb $(TILE_VIEW_SDC) $(PROJECT_DIR)/flow/scripts/write_views.tcl
+	rm -f $(TILE_VIEWS)/READY
+	$(call view_corner,ss,WC,$(TILE_VIEWS)/car_tile.lef)
+	$(call view_corner,tt,TC,)
+	$(call view_corner,ff,BC,)
+	python3 $(PROJECT_DIR)/scripts/check_flow_log.py $(TILE_FLOW)/logs/asap7/car_tile/base/views_*.log
+	{ echo "# corner, mean clock arrival at the registers in ps, from $(TILE_VIEW_STAGE)"; \
+	  cat $(foreach corner,ss tt ff,$(TILE_VIEWS)/insertion_$(corner).txt); } > $(TILE_VIEWS)/insertion.txt
+	rm -f $(TILE_VIEWS)/insertion_*.txt
+	cat $(TILE_VIEWS)/insertion.txt
+	printf 'written %s from %s\n' "$$(date -u '+%Y-%m-%d %H:%M UTC')" $(TILE_VIEW_STAGE) > $(TILE_VIEWS)/READY
+	cat $(TILE_VIEWS)/READY
+
 equiv-tile: $(TILE)/placed.def
 	$(call equivalence,car_tile,$(TILE)/rtl.f,$(TILE)/placed.v,$(TILE)/equiv)
 
 early-tile: $(TILE)/placed.def
-	cd $(PROJECT_DIR) && signoff run signoff/car_tile.toml --early build/car_tile/placed.def
+	cd $(PROJECT_DIR) && signoff run signoff/car_tile.toml --early $(TILE)/placed.def
 
 check-tile: $(TILE)/placed.def
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(TILE)/placed.def --config $(TILE_CONFIG) \
 	  --summary $(TILE)/place_summary.txt --netlist $(TILE)/synth/car_tile.v
 	python3 $(PROJECT_DIR)/scripts/slvt_share.py $(TILE)/placed.def
+	python3 $(PROJECT_DIR)/scripts/pin_tracks.py $(TILE)/placed.def
 
 check-bad:
 	python3 $(PROJECT_DIR)/scripts/expect_failure.py $(PROJECT_DIR)/tests/bad
@@ -113,6 +216,8 @@ ci-tile:
 	$(MAKE) --no-print-directory sdc-tile check-tile image-tile
 	$(MAKE) --no-print-directory early-tile
 	$(MAKE) --no-print-directory equiv-tile
+	$(MAKE) --no-print-directory final-tile views-tile
+	$(MAKE) --no-print-directory report-route-tile image-route-tile
 	$(MAKE) --no-print-directory check-bad
 
 clean-tile:

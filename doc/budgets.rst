@@ -79,3 +79,95 @@ at most 15 ps early, since an earlier launch brings the 36 ps clock-to-output
 below the 20 ps minimum. A top flop that captures a tile output may be clocked
 at most 15 ps late, since the tile's fastest output path is the same 36 ps and
 the top flop needs its hold time and 8 ps of uncertainty on top.
+
+Clock arrival at the tile
+-------------------------
+
+The top balances against the tile's insertion delay, which the tile flow
+writes to ``build/car_tile/views/insertion.txt`` with its views. It is the
+mean clock arrival at the tile's registers, measured from an ideal edge at the
+tile's clock pin, the same way the timing views count it. The routed tile
+gives these values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay
+   * - SS
+     - 221.9 ps
+   * - TT
+     - 159.2 ps
+   * - FF
+     - 123.4 ps
+
+Note that a real driver at the pin makes the edge slower. With the
+``BUFx4`` of the budgets in front of the pin, the same registers see the clock
+29 ps later at SS and 10 ps later at FF, and the top's own buffer at the pin
+must be counted in its arrival at the pin.
+
+Tile outline
+============
+
+The four tiles are mirrored copies of one layout, so the outline must put the
+pins of every copy on the top's routing tracks. A pin at height ``y`` in the
+tile lands at ``Y + y`` in an R0 or MY copy placed at ``Y``, and at
+``Y + H - y`` in an MX or R180 copy, where ``H`` is the tile height. The
+platform lays horizontal tracks at an offset from the die's origin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch
+     - Offset
+   * - M4
+     - 0.048 um
+     - 0.012 um
+   * - M6
+     - 0.064 um
+     - 0.016 um
+
+With ``Y`` on a common multiple of the pitches and ``y`` on a track, the R0
+copy is on track, and the mirrored copy is on track only if ``H - 2 x offset``
+is a whole number of pitches. For M4 that needs ``H`` to be 0.024 um past a
+multiple of 0.048 um, and for M6 0.032 um past a multiple of 0.064 um. Both at
+once would need ``6a - 8b = 1`` in whole numbers, which has no solution, and
+moving the pins off their own tracks does not help because the two conditions
+add up to the same one. So a mirrored tile can keep only one of the two
+layers on track, and every signal pin is on M4. The 314 pins fit in the 25 um
+span at one pin per track or a little more.
+
+The height must also be a whole number of 0.27 um rows plus the 1.08 um core
+margin on each side. Rows and the M4 condition together give
+``H = 1.08 + 2.16 n`` um, and every copy placed with its origin on a multiple
+of 2.16 um then has all its pins on track. The plan's rule of a multiple of
+8.64 um puts the mirrored copies half a pitch off on both layers.
+
+The width follows from 56% utilization of the synthesized cells with their
+scan twins and the SRAMs (8,479.5 um2), rounded up to whole sites. The top's
+central column is two tile heights plus the 10 um channel minus two tile
+widths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Height
+     - Width
+     - Utilization
+     - Column
+   * - 152.28 um
+     - 103.032 um
+     - 56.00%
+     - 108.5 um
+   * - 154.44 um (chosen)
+     - 101.628 um
+     - 55.98%
+     - 115.6 um
+   * - 156.60 um
+     - 100.224 um
+     - 55.99%
+     - 122.8 um
+
+``scripts/tile_outline.py`` refuses a height that breaks the M4 condition, and
+``scripts/pin_tracks.py`` checks the placed pins in all four orientations.

@@ -3,7 +3,6 @@
 
 import argparse
 import fnmatch
-import math
 import re
 import sys
 
@@ -12,7 +11,7 @@ from lef_sizes import cell_sizes, netlist_area
 from netlist_cells import instances
 
 BUFFER = re.compile(r"^(BUF|HB)\w*x\w*_ASAP7")
-INVERTER = re.compile(r"^INV\w*x\w*_ASAP7")
+INVERTER = re.compile(r"^(CK)?INV\w*x\w*_ASAP7")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7")
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF|DHL|DLL)")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -71,11 +70,11 @@ def check_outline(report, design, settings, figures, synth_area):
                 "rounded up to whole rows")
     placed = float(figures["placed_utilization_pct"][0])
     report.item("placed utilization", placed <= 75.0, f"{placed:.1f}% of the core after placement, at most 75%")
-    width = math.ceil(round(float(settings["TILE_WIDTH"]) / 0.054, 6)) * 0.054
+    height = float(settings["TILE_HEIGHT"])
     margin = float(settings["TILE_MARGIN"])
     inset = [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
-    report.item("outline", abs((die[2] - die[0]) - width) < 0.001 and all(abs(a - b) < 0.001 for a, b in zip(core, inset)),
-                f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, width {width:.3f} from the SRAM row, "
+    report.item("outline", abs((die[3] - die[1]) - height) < 0.001 and all(abs(a - b) < 0.001 for a, b in zip(core, inset)),
+                f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, height {height:.3f} for the top's tracks, "
                 f"core {margin} um inside it")
     return core
 
@@ -278,17 +277,24 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
-    parser.add_argument("--summary", required=True, help="place_summary.txt of the placed design")
-    parser.add_argument("--netlist", required=True, help="the synthesized netlist")
+    parser.add_argument("--summary", help="place_summary.txt of the placed design")
+    parser.add_argument("--netlist", help="the synthesized netlist")
+    parser.add_argument("--scan-only", action="store_true", help="check the scan chains alone, as on a routed DEF")
     args = parser.parse_args()
 
     settings = read_config(args.config)
+    design = def_reader.read(args.def_file)
+    report = Report()
+    if args.scan_only:
+        check_scan(report, design, settings)
+        print(f"check_floorplan: {report.failed} of the checks failed")
+        sys.exit(1 if report.failed else 0)
+    if not args.summary or not args.netlist:
+        parser.error("--summary and --netlist are needed unless --scan-only is given")
     figures = read_figures(args.summary)
     sizes = cell_sizes()
     synth_area = netlist_area(instances(args.netlist), sizes)
-    design = def_reader.read(args.def_file)
 
-    report = Report()
     core = check_outline(report, design, settings, figures, synth_area)
     boxes, halo_y = check_macros(report, design, settings, sizes, core)
     check_keepouts(report, design, settings, sizes, boxes, halo_y)

@@ -3,7 +3,8 @@ design = "designs/car_tile.json"
 
 [files]
 synth = "build/car_tile/synth/car_tile.v"
-def = "build/car_tile/placed.def"
+def = "build/car_tile/flow/results/asap7/car_tile/base/6_final.def"
+gds = "build/car_tile/flow/results/asap7/car_tile/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

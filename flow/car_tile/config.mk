@@ -20,15 +20,26 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
                                  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL* \
                                  DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
 
+# corners
+# Repair sees the slow and the fast corner at once.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# wire estimates
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/layer_rc.tcl
+
 # constraints
-export SDC_FILE      = $(PROJECT_DIR)/constraints/car_tile_func.sdc
+export SDC_FILE      = $(PROJECT_DIR)/constraints/car_tile_flow.sdc
+export TILE_FLOW_SDC = $(SDC_FILE)
 
 # floorplan
-# The width is set by the row of SRAMs and the height by the utilization of the
-# synthesized cells and SRAMs. TILE_OUTLINE holds the DIE_AREA and CORE_AREA
-# that scripts/tile_outline.py derives from the netlist. The core stands 1.08 um
+# The height keeps the east-edge pins on the top's tracks in mirrored copies,
+# and the width follows from the utilization of the synthesized cells and
+# SRAMs. TILE_OUTLINE holds the DIE_AREA and CORE_AREA that
+# scripts/tile_outline.py derives from the netlist. The core stands 1.08 um
 # inside the outline, because rails that reach the edge become M1 and M2 pins.
-export TILE_WIDTH        = 95
+export TILE_HEIGHT       = 154.44
 export TILE_UTILIZATION  = 56
 export TILE_MARGIN       = 1.08
 include $(TILE_OUTLINE)
@@ -42,7 +53,9 @@ export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
 
 # pins
 export PIN_SPAN        = 25
-export IO_PLACER_H     = M4 M6
+# M4 alone, because M4 and M6 tracks have offsets that no mirrored copy can
+# meet on both layers at once.
+export IO_PLACER_H     = M4
 export IO_PLACER_V     = M5
 export IO_CONSTRAINTS  = $(DESIGN_DIR)/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks -corner_avoidance 0.5
@@ -59,3 +72,11 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS_DIR)/buffer_static_ports.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS_DIR)/repair_placed.tcl
+
+# clock tree
+export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_R} -root_buf BUFx12f_ASAP7_75t_R \
+                  -max_skew 25 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 10

@@ -30,13 +30,33 @@ set luma [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]
 # beside the SRAMs clears them whole and leaves no row too short for a tap.
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
-set row_height [$site getHeight]
 set width [[[lindex $feature 0] getMaster] getWidth]
 set strip [expr {(([$core dx] - 4 * $width) / 4 / $site_width) * $site_width}]
 if {$strip < $channel} {
   error "macros: core width [expr {[$core dx] / double($dbu)}] um leaves strips of [expr {$strip / double($dbu)}] um, under SRAM_CHANNEL"
 }
 set middle [expr {2 * $strip}]
+
+# The SRAM pins are on M4, and the router reaches only those on a track, so
+# each SRAM is lowered from the core's top edge until its pins are on one.
+set tech [[ord::get_db] getTech]
+set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+set m4_tracks [$m4_grid getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
+proc pin_centre {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          return [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  error "macros: [$master getName] has no M4 pin"
+}
 
 set x [expr {[$core xMin] + $strip}]
 set slots [list [lindex $feature 0] R0 [lindex $feature 1] MY \
@@ -48,7 +68,8 @@ foreach {inst orient} $slots {
     set x_snap [expr {[$core xMin] + (($x - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
   }
   set y [expr {[$core yMax] - $height}]
-  set y_snap [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+  set centre [pin_centre [$inst getMaster]]
+  set y_snap [expr {$y - (($y + $centre - $m4_origin) % $m4_pitch)}]
   $inst setOrient $orient
   $inst setLocation $x_snap $y_snap
   $inst setPlacementStatus FIRM

@@ -1,0 +1,15 @@
+name,figure,value
+car_tile,bench_columns,31
+car_tile,bench_pixels_per_cycle,0.6615
+car_tile,cell_area_um2,5190.84
+car_tile,core_area_um2,10769.4
+car_tile,die_area_um2,15695.4
+car_tile,excepted_endpoints,0
+car_tile,exceptions,4
+car_tile,hold_slack_ns,0.011594
+car_tile,period_ns,1
+car_tile,power_mw,30.7661
+car_tile,setup_slack_ns,0.031132
+car_tile,synth_cells,27699
+car_tile,timed_endpoints,27288
+car_tile,wire_length_um,182236
