@@ -5,6 +5,10 @@ SYNTH   := gatesyn
 PNR     := /usr/local/bin/laypnr
 EQCHECK := eqcheck
 
+# simulator hook of the project's own simulation checks
+SIMULATE ?= $(PROJECT_DIR)/tools/simulate.sh
+export SIMULATE
+
 THREADS ?= 6
 
 # synthesis: top, output folder, SDC, file list
