@@ -75,7 +75,8 @@
       "+test=full_range",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=slot_reuse"
     ]
   },
   "spec": "doc/interface.rst",

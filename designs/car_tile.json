@@ -36,7 +36,6 @@
     "top": "car_top_tb",
     "files": [
       "rtl/car_top_arbiter.sv",
-      "rtl/car_check_arm.sv",
       "rtl/car_top_axi.sv",
       "rtl/car_top_crossbar.sv",
       "rtl/car_top_distributor.sv",

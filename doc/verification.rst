@@ -133,11 +133,14 @@ Run                 Stimulus                        Covers
                     picture, 64 to 8 blocks         of a picture shorter than one CTU row, activity
                                                     for power
 ``backpressure``    3840 x 8, random pixels,        random output back-pressure, bursts of 1 to 8,
-                    random reserved bits            reserved record bits ignored
+                    random reserved bits            input gaps from none to 97% in spells of 200 to
+                                                    800 cycles, so tile receivers drain and refill,
+                                                    reserved record bits ignored
 ``tall``            3840 x 72, two CTU rows         a partial last CTU row, slot 1, the generator
                                                     writing while tiles read
-``stall_map``       3840 x 6, as ``workload``       tiles waiting on a slot while side records
-                                                    arrive late and slowly
+``stall_map``       3840 x 6, as ``workload``       every tile waiting on its slot (records start
+                                                    once the input has stalled for 3000 cycles),
+                                                    then records that arrive late and slowly
 ``two_pictures``    two 3840 x 6 pictures           back-to-back pictures, the second map in slot 1,
                                                     higher QP range in the second
 ``bad_records``     two 3840 x 12 pictures,         all three drop rules, ``NEUTRAL`` fill with a
@@ -145,17 +148,29 @@ Run                 Stimulus                        Covers
                                                     ``STATUS.REC_DROP`` and ``DROPPED`` = 4
 ``full_range``      3840 x 8 ramp and flat fields   luma minus 512, bias folding, layer-1
                     at 0, 511, 512 and 1023         accumulator wrap, output clamps at 0 and 1023
-``core_reset``      3840 x 8 cut by a core reset,   core reset in mid-traffic, full setup after it,
-                    then 3840 x 6                   a second weight set
+``core_reset``      3840 x 8 cut by a core reset,   core reset in mid-traffic, full setup after it
+                    then 3840 x 6                   with the ``dense`` weight set
 ``axi_reset``       3840 x 8                        AXI reset in mid-traffic, the core keeps its
                                                     configuration and finishes the picture
-``registers``       3840 x 6 after the register     ``HEIGHT`` written 2160 and then 6 through
-                    tests                           ``TILE_CFG[0x3A]`` (the later write wins)
+``registers``       3840 x 6 after the register     every register, every tile word with a pattern
+                    tests                           and its complement, strobes, address and data
+                                                    order, a second write address and a third read
+                                                    address held off while the slave is full, a read
+                                                    in flight when the core reset arrives,
+                                                    ``HEIGHT`` written 2160 and then 6 through
+                                                    ``TILE_CFG[0x3A]``
+``slot_reuse``      three 3840 x 6 pictures,        slots 0, 1 and 0 again without a reset, so the
+                    random content in the second    generator waits for the tiles to free slot 0
+                                                    with ``side_ready`` low
 ==================  ==============================  ==================================================
 
 The weights are chosen to look like a trained filter. Layer 1 has a
 smoothing, two Sobel and a Laplacian kernel, layer 2 mixes them into
 rectified detail channels, and layer 3 gives a correction of a few codes.
+Those sets leave most layer-2 weights at zero, so a fault in the multiplier
+columns that serve them would not show. The ``dense`` set therefore has all
+184 weights nonzero and shifts of 8, 3 and 1, so that every column and the
+low product bits reach the output.
 With ``--verbose`` the model prints the spread of every channel. On the
 workload run, every layer-1 channel takes at least 94 of its 128 levels with
 under 1% clamped, the correction stays within -23 to +20 codes, and 92% of the
@@ -186,6 +201,122 @@ R14            ``two_pictures`` and ``bad_records`` (pictures of one CTU row eac
 R15            ``tall`` and every six-line run (rows closed by their last block)
 R10, R11, R17  timing, floorplan and IR checks, not the testbench
 =============  ===============================================================================
+
+Coverage and mutants
+====================
+
+Sign-off measures line and branch coverage over all runs and plants mutants
+in the RTL, each one bit of one operator, condition, constant or register
+stuck or inverted. The tile has no bench of its own. It is tested where it
+stands, since ``designs/car_tile.json`` names the top testbench with
+``dut.u_tile0`` as the instance, and all four copies count.
+
+=========  ====  ==========  ==========  ==============  ==================  ========
+Level      Runs  Lines       Branches    Mutants, all    Mutants, control    Mutants
+                                                                             run time
+=========  ====  ==========  ==========  ==============  ==================  ========
+car_top    11    1101/1104   472/475     30 of 30        16 of 20            14 min
+car_tile   11    542/543     211/212     30 of 30        20 of 20            7 min
+=========  ====  ==========  ==========  ==============  ==================  ========
+
+The bars are 90% for lines and branches, 26 of 30 mutants over all modules
+and 14 of 20 in control logic. Before the changes below the top caught 29 of
+30 and 13 of 20, and the tile 26 of 30 and 19 of 20. The survivors were
+answered as follows.
+
+* A tile that launched a step without its map word (the claim counter
+  upset, or ``map_claim`` stuck at 0) went unseen, because only one tile
+  ever waited for its slot. ``stall_map`` now holds the records back until
+  the input has stalled, so every tile waits.
+* ``axi_awready`` that stayed high while a write address was held went
+  unseen, because the testbench offered one access at a time. ``registers``
+  now offers two write addresses before any data and three read addresses
+  while the first answer is refused, and checks that no access is lost.
+* A tile receiver that dropped the incoming beat when a pop met it at two
+  entries went unseen, because the tiles' inputs were always backed up.
+  ``backpressure`` now starves and floods the input in turn.
+* Faults in the multiplier columns of zero weights went unseen. The second
+  phase of ``core_reset`` uses the ``dense`` set.
+* A stuck bit of ``SHIFT`` or ``BIAS1[0]`` went unseen where the register
+  pattern had that bit at 0. ``registers`` now writes every tile word with its
+  pattern and with the complement.
+
+Four control mutants of the top survive, and no run can catch them.
+
+============================================  =======================================================
+Mutant                                        Why no run fails
+============================================  =======================================================
+``u_regs.local_rdata`` loaded while           A read returns the register a few cycles later than
+``access_valid`` is low                       the access, which the specification leaves open.
+``u_crossbar.tile_rsp_data`` loaded in        The tile takes the word only with ``map_rsp_valid``,
+every cycle                                   so nothing changes at the pins of ``car_top``.
+bit 7 of the tile receiver's line count       It shows only from line 128 of a picture. A 129-line
+stuck at 0                                    picture takes about 45 s to simulate, more than all
+                                              runs together may use.
+``luma_top_select`` inverted                  It swaps the roles of the two line memories
+                                              everywhere, which gives an equivalent design.
+============================================  =======================================================
+
+Three branches of the top stay unreached. The generator's ``default`` state
+arm cannot be reached, because the state is a 3-bit encoding of seven states.
+The generator losing a bank to a tile read is reachable but rare. The else
+branch of ``car_check_arm``, which arms the assertions, needs a first reset
+shorter than four cycles. ``slot_reuse`` is the only run in which the
+generator waits for a free slot.
+
+Own simulation checks
+=====================
+
+Three checks cover what the sign-off bench does not see. Each script
+regenerates what it needs under ``build/``, calls the simulator through the
+hook that ``SIMULATE`` names (``tools/simulate.sh`` by default), and fails
+when the hook is missing or the simulation does not end with its pass line.
+
+==================================================  ===================================================
+Command                                             Check
+==================================================  ===================================================
+``scripts/sim_xcheck.sh [RTL_FILE ...]``            A four-state run of ``car_top`` for 62,000 cycles
+                                                    with a core reset and an AXI reset in mid-traffic.
+                                                    Every valid, ready, ``sof``, ``eol``, ``resp`` and
+                                                    the tiles' status and port controls must be known
+                                                    from the 16th cycle of the first reset on.
+``scripts/sim_map_latency.sh [RTL_FILE ...]``       Map read latency of every tile to every bank,
+                                                    from the tiles' own reads with no other read of the
+                                                    same bank open, and from single reads forced on an
+                                                    idle port. Any latency other than 7 fails. Four
+                                                    tiles forced onto one bank must take 7, 8, 9 and
+                                                    10 cycles.
+``scripts/sim_scan_shift.sh TOP NETLIST CHAINS``    Shift mode on a placed netlist with the kit's cell
+``[TILE_NETLIST TILE_CHAINS]``                      models. A known pattern goes into every chain and
+                                                    must leave it after exactly the chain's length.
+                                                    For the top, chains 0 to 15 run through the tiles.
+==================================================  ===================================================
+
+A stand-in file given to the first two replaces the design file of the same
+name, which is how a broken copy is tried. The scan check maps every cell to
+its regular-Vt twin, because the kit gives models for that Vt only, and uses
+the project's own clock-gate model.
+
+All 32 pairs of tile and bank read in exactly 7 cycles, with 271 of the
+tiles' own reads and with the forced ones. The runs were seen to fail on
+these inputs:
+
+=====================  ======================================================  ==========================
+Check                  Bad input                                               Result
+=====================  ======================================================  ==========================
+X check                merger without the reset of ``pix_out_valid``           ``pix_out_valid`` unknown
+                                                                               for 13 cycles, exit 1
+map latency            crossbar with one more register on the tile requests    8 cycles everywhere,
+                                                                               exit 1
+scan shift             tile netlist with the buffer on ``scan_out[0]``         chain 0 passes 0 of 96
+                       replaced by an inverter                                 bits, exit 1
+scan shift             chain list with one flop left out of chain 2            bit 0 of chain 2 unknown
+                                                                               at 1647 edges, exit 1
+=====================  ======================================================  ==========================
+
+The scan check passes on the placed and on the routed tile (chains of 1649,
+1648, 1648 and 1648 flops), and on the placed top with the routed tile inside
+it (chains 16 to 18 of 2958 flops and chain 19 of 147).
 
 Model self test
 ===============
@@ -222,9 +353,11 @@ COLUMNS  K    Utilization  Four tiles (px/cycle)  Ratio to 4 x C / 184
 46       4    100.0%       0.986                  0.986
 =======  ===  ===========  =====================  ====================
 
-At the planned 32 columns the ratio is 0.945 against the 0.93 target, so the
-overhead may grow to 27 steps a line before the target is missed.
-Utilization reaches 95% at 31, 32, 37, 38, 46, 47 and 48 columns.
+At the chosen 31 columns the ratio is 0.975 against the 0.93 target, so the
+overhead may grow to 59 steps a line before the target is missed. The
+workload run measures 0.6615 pixels a cycle (a ratio of 0.982), which puts
+the real overhead near 6 steps a line. Utilization reaches 95% at 31, 32, 37,
+38, 46, 47 and 48 columns.
 
 Limits
 ======
@@ -233,7 +366,7 @@ The model gives no cycle counts, latencies or ready patterns, and the
 testbench checks those. No case file makes a framing error, so
 ``STATUS.FRAME_ERR`` is left to directed tests. No run changes weights during
 a picture, and the runs keep every shift at 8 or below (the self test covers
-larger ones). Only ``core_reset`` writes a map slot a second time,
-and only when phase ``a`` has written its slot before the reset, so slot
-reuse without a reset is not covered. The case files depend on NumPy's PCG64
-streams and are regenerated by ``make``, never committed.
+larger ones). Slot reuse without a reset is covered by ``slot_reuse`` alone.
+No run is taller than 72 lines, so the tiles' line counters never pass 127
+(see the survivors above). The case files depend on NumPy's PCG64 streams and
+are regenerated by ``make``, never committed.

@@ -844,6 +844,18 @@ module car_top_tb;
     reading = 1'b1;
     rec_drop_seen = 1'b0;
     fork
+      // The input rate swings around what the tiles take, so that their
+      // receivers drain and refill at every level.
+      while (reading) begin
+        case (random_range(0, 4))
+          0: pix_gap_percent = 0;
+          1: pix_gap_percent = 20;
+          2: pix_gap_percent = 80;
+          3: pix_gap_percent = 90;
+          default: pix_gap_percent = 97;
+        endcase
+        wait_cycles(random_range(200, 800));
+      end
       while (reading) begin
         wait_cycles(random_range(100, 400));
         response_random = 1'b1;
@@ -882,10 +894,14 @@ module car_top_tb;
       end
     join
     out_random = 1'b0;
+    pix_gap_percent = 0;
     check_status("backpressure");
   endtask
 
   task automatic run_stall_map();
+    int input_stalled;
+    int last_sent;
+
     load_phase("a");
     side_pause = (side_count > 0) ? 24000 / side_count : 0;
     if (side_pause > 60)
@@ -897,8 +913,20 @@ module car_top_tb;
     pix_run = 1'b1;
     run_setup(1'b1);
 
-    // records start only once the tiles are waiting for their map
-    wait_cycles(3000);
+    // Records start only once every tile waits for its map. A waiting tile
+    // stops taking beats, and the input stalls for good soon after.
+    input_stalled = 0;
+    last_sent = -1;
+    while (input_stalled < 3000 && cycle < 60000) begin
+      clk_tick();
+      if (pix_sent == last_sent)
+        input_stalled++;
+      else
+        input_stalled = 0;
+      last_sent = pix_sent;
+    end
+    if (input_stalled < 3000)
+      fail("the input never stalled while the tiles waited for their map");
     if (out_total != 0)
       fail($sformatf("%0d output beats before any side record was sent", out_total));
     $display("records start at cycle %0d with %0d of %0d input beats taken, pix_in_ready %b, a record every %0d cycles or more",
@@ -1097,19 +1125,20 @@ module car_top_tb;
     return (n == CFG_HEIGHT) ? HEIGHT_RESET : 32'h0;
   endfunction
 
-  // bias patterns alternate the sign bit 23 to show the sign extension
-  function automatic logic [31:0] cfg_pattern(input int n);
+  // Bias patterns alternate the sign bit 23 to show the sign extension. The
+  // inverted pattern takes every bit to its other value.
+  function automatic logic [31:0] cfg_pattern(input int n, input bit inverted = 1'b0);
     logic [31:0] pattern;
     pattern = (32'h9E37_79B9 * (n + 3)) ^ 32'h5A5A_0F0F;
     if (n >= CFG_BIAS1 && n <= CFG_BIAS3)
       pattern[23] = n[0];
-    return pattern;
+    return inverted ? ~pattern : pattern;
   endfunction
 
-  // value read back after writing cfg_pattern(n)
-  function automatic logic [31:0] cfg_readback(input int n);
+  // value read back after writing cfg_pattern(n, inverted)
+  function automatic logic [31:0] cfg_readback(input int n, input bit inverted = 1'b0);
     logic [31:0] written;
-    written = cfg_pattern(n);
+    written = cfg_pattern(n, inverted);
     if (n < WEIGHT_WORDS)
       return written;
     if (n >= CFG_BIAS1 && n <= CFG_BIAS3)
@@ -1152,6 +1181,80 @@ module car_top_tb;
       fail($sformatf("%s: STATUS bit %0d never set (STATUS %h)", what, bit_index, status));
   endtask
 
+  // The slave holds one write and one read. Further addresses must wait
+  // until the held access has been taken, and none may be lost.
+  task automatic held_accesses();
+    logic [11:0] addresses [3];
+    logic [31:0] values [3];
+    logic [31:0] data [3];
+    logic [1:0] bresp [2];
+    logic [1:0] rresp [3];
+    int aw_when [2];
+    int w_when [2];
+    int b_when [2];
+    int ar_when [3];
+    int r_when [3];
+
+    addresses[0] = lut_address(20);
+    addresses[1] = lut_address(21);
+    addresses[2] = cfg_address(13);
+    values[0] = 32'hA5A5_1111;
+    values[1] = 32'h5A5A_2222;
+    values[2] = 32'h3C3C_4444;
+
+    // two writes, both addresses offered before any data
+    axi_acquire();
+    fork
+      begin
+        axi_aw(addresses[0], aw_when[0]);
+        axi_aw(addresses[1], aw_when[1]);
+      end
+      begin
+        repeat (6)
+          axi_tick();
+        axi_w(values[0], 4'hF, w_when[0]);
+        axi_w(values[1], 4'hF, w_when[1]);
+      end
+      begin
+        axi_b(bresp[0], b_when[0], 200);
+        axi_b(bresp[1], b_when[1], 200);
+      end
+    join
+    axi_release();
+    if (bresp[0] !== OKAY || bresp[1] !== OKAY)
+      fail($sformatf("writes with their addresses offered first answered %b and %b", bresp[0], bresp[1]));
+    if (aw_when[1] <= w_when[0])
+      fail($sformatf("second write address taken at axi_clk edge %0d, before the first write had its data at edge %0d",
+                     aw_when[1], w_when[0]));
+    expect_reg(addresses[0], values[0], 32'hFFFF_FFFF, "LUT[20] written with a second write queued");
+    expect_reg(addresses[1], values[1], 32'hFFFF_FFFF, "LUT[21] written after a queued address");
+
+    // three reads offered back to back while the first answer is refused
+    write_reg(addresses[2], values[2]);
+    axi_acquire();
+    fork
+      begin
+        axi_ar(addresses[0], ar_when[0]);
+        axi_ar(addresses[1], ar_when[1]);
+        axi_ar(addresses[2], ar_when[2]);
+      end
+      begin
+        axi_rready = 1'b0;
+        repeat (12)
+          axi_tick();
+        for (int i = 0; i < 3; i++)
+          axi_r(data[i], rresp[i], r_when[i], 200);
+      end
+    join
+    axi_release();
+    for (int i = 0; i < 3; i++)
+      if (rresp[i] !== OKAY || data[i] !== values[i])
+        fail($sformatf("read %0d of three queued reads gives %h with %b, expected %h", i, data[i], rresp[i], values[i]));
+    if (ar_when[2] <= r_when[0])
+      fail($sformatf("third read address taken at axi_clk edge %0d while two reads were held, first answer at edge %0d",
+                     ar_when[2], r_when[0]));
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     logic [31:0] status;
@@ -1166,6 +1269,7 @@ module car_top_tb;
     int b_when;
     int r_when;
     int begin_cycle;
+    int fall_edge;
 
     // reset values, the first read offered as the reset ends
     axi_acquire();
@@ -1222,16 +1326,19 @@ module car_top_tb;
       expect_reg(lut_address(n), 32'hC001_0000 ^ (32'h0101_0101 * n) ^ (n << 28), 32'hFFFF_FFFF, $sformatf("LUT[%0d]", n));
     response_random = 1'b0;
 
-    // tile words: weights, biases, shift and the read-only status
-    for (int n = 0; n < 64; n++)
-      if (n != CFG_HEIGHT)
-        write_reg(cfg_address(n), cfg_pattern(n));
-    for (int n = 0; n < 64; n++) begin
-      if (n == CFG_HEIGHT)
-        continue;
-      expect_reg(cfg_address(n), cfg_readback(n), cfg_mask(n), $sformatf("TILE_CFG[%h]", n));
-      for (int t = 0; t < 4; t++)
-        expect_reg(tile_address(t, n), cfg_readback(n), cfg_mask(n), $sformatf("TILE_RD[%0d][%h]", t, n));
+    // tile words: weights, biases, shift and the read-only status, each
+    // bit at both values
+    for (int pass = 1; pass >= 0; pass--) begin
+      for (int n = 0; n < 64; n++)
+        if (n != CFG_HEIGHT)
+          write_reg(cfg_address(n), cfg_pattern(n, pass));
+      for (int n = 0; n < 64; n++) begin
+        if (n == CFG_HEIGHT)
+          continue;
+        expect_reg(cfg_address(n), cfg_readback(n, pass), cfg_mask(n), $sformatf("TILE_CFG[%h]", n));
+        for (int t = 0; t < 4; t++)
+          expect_reg(tile_address(t, n), cfg_readback(n, pass), cfg_mask(n), $sformatf("TILE_RD[%0d][%h]", t, n));
+      end
     end
     write_reg(tile_address(2, 5), 32'h0BAD_F00D);
     expect_reg(tile_address(2, 5), cfg_readback(5), 32'hFFFF_FFFF, "TILE_RD[2][05] after a write to it");
@@ -1295,6 +1402,8 @@ module car_top_tb;
     if (bresp !== OKAY || rresp !== OKAY || data !== 32'h7654_3210)
       fail($sformatf("TILE_CFG[0B] written and read together: write %b, read %b with %h, expected the new value 76543210", bresp, rresp, data));
 
+    held_accesses();
+
     // STATUS.REC_DROP from a record that starts outside the picture
     write_reg(ADDR_HEIGHT, 32'd16);
     write_reg(ADDR_CTRL, 32'h1);
@@ -1345,9 +1454,22 @@ module car_top_tb;
     pix_run = 1'b0;
     wait_cycles(4);
 
+    // A read whose address is taken as rst_n falls is still in the slave
+    // when the reset reaches it, and must be answered SLVERR.
+    axi_acquire();
+    fork
+      axi_ar(ADDR_NEUTRAL, ar_when);
+      rst_n = 1'b0;
+    join
+    fall_edge = ar_when;
+    axi_r(data, rresp, r_when, 40);
+    axi_release();
+    if (r_when >= fall_edge + 3 && rresp !== SLVERR)
+      fail($sformatf("read in flight at the core reset answered %b at axi_clk edge %0d after rst_n fell, expected SLVERR",
+                     rresp, r_when - fall_edge + 1));
+    $display("read in flight at the core reset answered %b at axi_clk edge %0d after rst_n fell", rresp, r_when - fall_edge + 1);
+
     // a core reset restores every reset value
-    axi_align();
-    rst_n = 1'b0;
     wait_cycles(24);
     enable_off = 1'b1;
     axi_align();
@@ -1375,7 +1497,7 @@ module car_top_tb;
       "workload": run_workload();
       "backpressure": run_backpressure();
       "stall_map": run_stall_map();
-      "tall", "two_pictures", "bad_records", "full_range": run_plain();
+      "tall", "two_pictures", "bad_records", "full_range", "slot_reuse": run_plain();
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
       "registers": run_registers();
