@@ -619,9 +619,13 @@ pins:
   edge of ``clk`` after ``rst_n`` falls until the fourth rising edge after it
   rises;
 * on the AXI ports, no handshake completes from the fourth rising edge of
-  ``axi_clk`` after ``axi_rst_n`` or ``rst_n`` falls until the fourth rising
-  edge of ``axi_clk`` after that pin rises; the AXI readies stay low while the
-  core is in reset;
+  ``axi_clk`` after ``axi_rst_n`` falls until the fourth rising edge after it
+  rises;
+* under a core reset alone, no AXI address or write-data handshake completes
+  from the fourth rising edge of ``axi_clk`` after ``rst_n`` falls until the
+  fourth rising edge of ``axi_clk`` after it rises, because the AXI readies
+  stay low; the write and read responses that the slave owes still complete,
+  with SLVERR;
 * a transfer that completes before that, on the edge at which the logic enters
   reset, is discarded with the rest of the traffic in flight;
 * a sender that holds valid high from the moment the pin rises is served
