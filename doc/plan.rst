@@ -262,35 +262,45 @@ Tile outline
 ------------
 
 Utilization is 56%, counting standard cells and macros over the core, and it
-fixes the tile outline at RTL freeze. The core fills the tile outline, which
-is rounded up to whole rows. We started from a planned outline of 95 x 145 um
-for 28,000 cells and checked what it implies.
+fixes the tile outline at RTL freeze. We started from a planned outline of
+95 x 145 um for 28,000 cells. The first synthesis (run T1) gave 27,703 cells
+with 4,267 um2 of standard-cell area once every flop is counted at its scan
+twin's size, 0.154 um2 a cell rather than the planned 0.125, so the tile had
+to grow.
 
 =============================================  ==============  ==========
 Figure                                         Value           Status
 =============================================  ==============  ==========
-outline, 95 x 145                              13,775 um2      planned
-cells and macros at 56%                        7,714 um2       planned
 macros, 2 x 16.72 x 84 + 2 x 16.72 x 42        4,213 um2       kit
-standard cells, 7,714 - 4,213                  3,501 um2       planned
-standard cells                                 28,000          planned
-average cell, 3,501 / 28,000                   0.125 um2       planned
+standard cells with scan flops                 4,267 um2       run T1
+cells and macros                               8,480 um2       run T1
+core at 56%, 8,480 / 0.56                      15,143 um2      derived
+core, 99.468 x 152.28                          15,147 um2      run T2
+outline, 101.628 x 154.44                      15,695 um2      run T2
 =============================================  ==============  ==========
 
-The width is set by the row of SRAMs and the height by area. Once synthesis
-gives the real standard-cell area ``A``, the outline area is
-``(A + 4,213) / 0.56`` and the height is that area divided by the width. The
-four SRAMs stand in a row along the tile's north (outer) edge, in back-to-back
-pairs with their pins facing open channels, the luma pair nearest the pixel
-pins. They take 4 x 16.72 = 66.9 um of the width, which leaves 28 um for
-their pin channels and halos. The feature macros reach 84 um down from the
-north edge, and the MAC array sits below them, between the feature macros
-and the map port.
+The core stands 1.08 um inside the outline on every side, because supply
+rails that reach the outline would become stray M1 and M2 pins. The height is
+chosen first, so that mirrored copies stay on the top's routing tracks, and
+the width follows from area. A tile pin at height ``y`` lands at ``H - y`` in
+an MX or R180 copy. M4's tracks start at 0.012 um with a 0.048 um pitch and
+M6's at 0.016 um with a 0.064 um pitch, and no height puts pins of both
+layers on track in all four orientations, so every signal pin is on M4. With
+whole rows of 0.27 um that leaves heights of ``1.08 + 2.16n`` um, and
+``n = 71`` gives 154.44 um, a width of 101.628 um at 56%, and a central
+column of 115.6 um, closest to the plan's 110 um. The neighbouring heights
+give columns of 108.5 um (152.28 um) and 122.8 um (156.60 um).
+
+The four SRAMs stand in a row along the tile's north (outer) edge, in
+back-to-back pairs with their pins facing open channels, the luma pair
+nearest the pixel pins. They take 4 x 16.72 = 66.9 um of the width. The
+feature macros reach 84 um down from the north edge, and the MAC array sits
+below them, between the feature macros and the map port.
 
 All signal pins are on the tile's east edge (in R0) within 25 um of its
 south-east corner, with the map port nearest the corner. The tile has 314
-signal pins, which fill 15.1 um at one pin per M4 track (0.048 um), so the
-25 um span has room for spacing. The exact order is the one the tile's pin
+signal pins, all on M4, which fill 15.1 um at one pin per track (0.048 um),
+so the 25 um span has room for spacing. The exact order is the one the tile's pin
 script writes, and it is handed off as the tile pin order (see the
 integration notes).
 
