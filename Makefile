@@ -223,8 +223,37 @@ ci-tile:
 clean-tile:
 	rm -rf $(TILE)
 
-# Each level adds its own CI target to ci. The tile comes first, because the
-# top reads its views.
-ci: ci-tile
-
 include $(wildcard $(PROJECT_DIR)/flow/car_top/top.mk)
+
+# test cases and the project's own simulation checks
+.PHONY: cases sim-xcheck sim-map-latency sim-scan-tile sim-scan-top ci signoff handoff
+
+cases:
+	python3 $(PROJECT_DIR)/model/car_model.py cases --out $(BUILD)/cases
+
+sim-xcheck:
+	$(PROJECT_DIR)/scripts/sim_xcheck.sh
+
+sim-map-latency:
+	$(PROJECT_DIR)/scripts/sim_map_latency.sh
+
+sim-scan-tile: $(TILE_RESULTS)/6_final.gds
+	$(PROJECT_DIR)/scripts/sim_scan_shift.sh car_tile $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/scan_chains.txt
+
+sim-scan-top: $(TOP_RESULTS)/6_final.gds
+	$(PROJECT_DIR)/scripts/sim_scan_shift.sh car_top $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/scan_chains.txt \
+	  $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/scan_chains.txt
+
+# CI, and the full rebuild with sign-off (outside CI)
+ci:
+	bash $(PROJECT_DIR)/scripts/ci.sh
+
+signoff:
+	bash $(PROJECT_DIR)/scripts/signoff_all.sh
+
+# hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(TILE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
+	PROJECT_DIR=$(PROJECT_DIR) HANDOFF=$(HANDOFF) TILE=$(TILE) TILE_RESULTS=$(TILE_RESULTS) \
+	  TOP=$(TOP) TOP_RESULTS=$(TOP_RESULTS) bash $(PROJECT_DIR)/scripts/handoff.sh
