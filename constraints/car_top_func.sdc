@@ -77,14 +77,19 @@ set_output_delay {*}$axi_outside -max 800 $axi_out
 set_output_delay {*}$axi_outside -min 0 $axi_out
 
 # scan, south edge
-# Chains 0 to 18 shift on clk and chain 19 on axi_clk.
+# Chains 0 to 18 shift on clk and chain 19 on axi_clk. In this mode the scan
+# ports carry nothing that the SoC samples, so they get the shortest
+# functional budget, 350 ps, which every port keeps. The tiles' scan outputs
+# pass straight to scan_out, and a longer budget would leave too little for
+# the tile's own output path and the wire to the south edge.
+set scan_budget 350
 set scan_core_in [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
 set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
-set_input_delay {*}$core_outside -max 500 $scan_core_in
+set_input_delay {*}$core_outside -max $scan_budget $scan_core_in
 set_input_delay {*}$core_outside -min 0 $scan_core_in
-set_output_delay {*}$core_outside -max 500 $scan_core_out
+set_output_delay {*}$core_outside -max $scan_budget $scan_core_out
 set_output_delay {*}$core_outside -min 0 $scan_core_out
-set_input_delay {*}$axi_outside -max 500 [get_ports {scan_in[19]}]
+set_input_delay {*}$axi_outside -max $scan_budget [get_ports {scan_in[19]}]
 set_input_delay {*}$axi_outside -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$axi_outside -max 500 [get_ports {scan_out[19]}]
+set_output_delay {*}$axi_outside -max $scan_budget [get_ports {scan_out[19]}]
 set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[19]}]
