@@ -1,4 +1,4 @@
-# Holds the placed car_top to its floorplan: corners, channels, banks, pin sides, layers
+# Holds the placed car_top to its floorplan and scan: corners, channels, banks, pin sides, layers, chains
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
@@ -156,6 +156,38 @@ foreach bterm [$block getBTerms] {
   }
 }
 check {$high_pins == 0} "no signal port above M7 ($high_pins)"
+
+# Scan chains
+# Every flop but the reset synchronizers' is a scan flop on one of the top's
+# chains, and each chain keeps to the clock that the flow gives it.
+set chain_clock {}
+foreach entry $::env(SCAN_CHAINS) {
+  lassign [split $entry :] index port
+  dict set chain_clock $index $port
+}
+check {[lsort -integer [dict keys $chain_clock]] eq {16 17 18 19} && [dict get $chain_clock 19] eq "axi_clk"} \
+  "chains 16 to 18 on clk and 19 on axi_clk ($::env(SCAN_CHAINS))"
+set on_chain {}
+set handle [open $::env(RESULTS_DIR)/scan_chains.txt]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^(\d+) \d+ (\S+)$} $line -> chain name]} { dict set on_chain $name $chain }
+}
+close $handle
+set plain {}
+set synchronizers_on 0
+set missing {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  set is_synchronizer [string match u_reset.u_*_sync.* $name]
+  if {[regexp {^DFF} $master] && !$is_synchronizer} { lappend plain $name }
+  if {[regexp {^SDF} $master] && ![dict exists $on_chain $name]} { lappend missing $name }
+  if {$is_synchronizer && [dict exists $on_chain $name]} { incr synchronizers_on }
+}
+check {[llength $plain] == 0 && [llength $missing] == 0} \
+  [format "%d flops on the chains, %d plain flops outside the synchronizers, %d scan flops off the chains" \
+    [dict size $on_chain] [llength $plain] [llength $missing]]
+check {$synchronizers_on == 0} "reset synchronizers off the chains ($synchronizers_on on them)"
 
 set report [open $::env(CHECK_OUT) w]
 puts $report [join $lines \n]

@@ -1,13 +1,26 @@
-# car_top up to placement, included by the project Makefile after tools/tools.mk
+# car_top from synthesis to GDS, flat timing and sign-off, included by the
+# project Makefile after tools/tools.mk
 
 TOP          := $(BUILD)/car_top
 TOP_CONFIG   := $(PROJECT_DIR)/flow/car_top/config.mk
 TOP_FLOW     := $(TOP)/flow
 TOP_RESULTS  := $(TOP_FLOW)/results/asap7/car_top/base
 TOP_SDC      ?= $(PROJECT_DIR)/constraints/car_top_func.sdc
-TILE_LEF     ?= $(BUILD)/car_tile/views/car_tile.lef
-TILE_LIB     ?= $(BUILD)/car_tile/views/car_tile_ss.lib
-TOP_INPUTS   := $(TOP_CONFIG) $(wildcard $(PROJECT_DIR)/flow/car_top/*.tcl) $(TOP_SDC) $(TILE_LEF) $(TILE_LIB)
+TOP_FLOW_SDC := $(TOP)/car_top_flow.sdc
+TILE_VIEWS   ?= $(BUILD)/car_tile/views
+TILE_LEF     ?= $(TILE_VIEWS)/car_tile.lef
+TILE_LIB     ?= $(TILE_VIEWS)/car_tile_ss.lib
+TILE_FAST_LIB ?= $(TILE_VIEWS)/car_tile_ff.lib
+TILE_INSERTION ?= $(TILE_VIEWS)/insertion.txt
+TILE_GDS     ?= $(BUILD)/car_tile/flow/results/asap7/car_tile/base/6_final.gds
+
+# Scripts of the later stages stay out of the placement's inputs.
+TOP_STAGE_SCRIPTS := clock_root.tcl clock_macros.tcl clock_trim.tcl clock_util.tcl route_report.tcl picture.tcl
+TOP_PLACE_SCRIPTS := $(filter-out $(addprefix %/,$(TOP_STAGE_SCRIPTS)),$(wildcard $(PROJECT_DIR)/flow/car_top/*.tcl))
+TOP_INPUTS   := $(TOP_CONFIG) $(TOP_PLACE_SCRIPTS) $(TOP_FLOW_SDC) $(TILE_LEF) $(TILE_LIB) \
+                $(PROJECT_DIR)/flow/scripts/scan_swap.tcl $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+TOP_ROUTE_INPUTS := $(TILE_FAST_LIB) $(TILE_INSERTION) \
+                $(addprefix $(PROJECT_DIR)/flow/car_top/,clock_root.tcl clock_macros.tcl clock_trim.tcl clock_util.tcl layer_rc.tcl)
 
 # The tile's own sources stay out: each tile is an instance of its abstract.
 TOP_FILES    ?= $(filter-out rtl/car_tile%,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
@@ -16,14 +29,23 @@ TOP_FILES    ?= $(filter-out rtl/car_tile%,$(shell python3 -c "import json; prin
 # ports are timed.
 TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_FLOW) NUM_CORES=$(THREADS) \
-                TOP_NETLIST=$(TOP)/synth/car_top.v TOP_SDC=$(TOP_SDC) \
-                TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) $(FLOW_TOOL_ARGS)
+                TOP_NETLIST=$(TOP)/synth/car_top.v TOP_SDC=$(TOP_FLOW_SDC) \
+                TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) TILE_FAST_LIB=$(TILE_FAST_LIB) \
+                TILE_INSERTION=$(TILE_INSERTION) TILE_GDS=$(TILE_GDS) $(FLOW_TOOL_ARGS)
 
 TOP_LEFS     = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TILE_LEF)
 
-.PHONY: synth-top place-top report-top check-top image-top early-top ci-top clean-top
+.PHONY: synth-top place-top report-top check-top image-top early-top ci-top clean-top \
+        route-top gds-top report-route-top image-routed-top clock-report-top power-sources-top \
+        flat-timing map-latency-timing signoff-top
+
+# The flow's SDC is the functional one with scan_en and test_mode left free,
+# so that repair also sees the shift paths. Sign-off holds them per mode.
+$(TOP_FLOW_SDC): $(TOP_SDC)
+	mkdir -p $(TOP)
+	sed '/set_case_analysis/d' $< > $@
 
 $(TOP)/rtl.f: $(PROJECT_DIR)/design.json $(TOP_FILES)
 	mkdir -p $(TOP)
@@ -42,7 +64,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP)/synth/car_top.v $(TOP_INPUTS)
 	rm -rf $(TOP_FLOW)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP)/synth/car_top.v $(TOP_RESULTS)/1_2_yosys.v
-	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_FLOW_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW_MAKE) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place > $(TOP)/flow.log 2>&1 \
 	  || { tail -20 $(TOP)/flow.log; exit 1; }
 	grep -h "car_top floorplan" $(TOP)/flow.log
@@ -69,6 +91,76 @@ $(TOP)/car_top_placed.png: $(TOP_RESULTS)/3_place.odb $(PROJECT_DIR)/flow/car_to
 	  || { tail -20 $(TOP)/picture.log; exit 1; }
 
 image-top: $(TOP)/car_top_placed.png
+
+# clock tree, repair, routing and the final database
+$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/3_place.odb $(TOP_ROUTE_INPUTS)
+	$(TOP_FLOW_MAKE) do-cts do-route do-finish > $(TOP)/route.log 2>&1 || { tail -20 $(TOP)/route.log; exit 1; }
+	grep -h "clock_root:\|clock_macros: [0-9sf]" $(TOP)/route.log
+
+route-top: $(TOP_RESULTS)/6_final.def
+
+# The tile's GDS is checked here, not made a prerequisite, so that building
+# the top never starts the tile's own flow.
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def
+	test -f $(TILE_GDS) || { echo "no tile GDS at $(TILE_GDS)"; exit 1; }
+	$(TOP_FLOW_MAKE) do-gds > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+
+gds-top: $(TOP_RESULTS)/6_final.gds
+
+$(TOP)/route_summary.txt: $(TOP_RESULTS)/6_final.def $(PROJECT_DIR)/flow/car_top/route_report.tcl
+	ROUTE_OUT=$(TOP) MODE_SDCS="func=$(PROJECT_DIR)/constraints/car_top_func.sdc shift=$(PROJECT_DIR)/constraints/car_top_shift.sdc" \
+	  $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/car_top/route_report.tcl RUN_LOG_NAME_STEM=route_report \
+	  > $(TOP)/route_report.log 2>&1 || { tail -20 $(TOP)/route_report.log; exit 1; }
+	cat $@
+
+report-route-top: $(TOP)/route_summary.txt
+
+$(TOP)/car_top_routed.png: $(TOP_RESULTS)/6_final.def $(PROJECT_DIR)/flow/car_top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
+	  PICTURE_LEFS="$(TOP_LEFS)" \
+	  openroad -exit -no_splash -no_init $(PROJECT_DIR)/flow/car_top/picture.tcl > $(TOP)/picture_routed.log 2>&1 \
+	  || { tail -20 $(TOP)/picture_routed.log; exit 1; }
+
+image-routed-top: $(TOP)/car_top_routed.png
+
+# clock arrival at every tile port register, both corners
+clock-report-top: $(TOP_RESULTS)/6_final.def $(PROJECT_DIR)/scripts/top_clock_report.tcl $(PROJECT_DIR)/flow/car_top/clock_util.tcl
+	CLOCK_REPORT=$(TOP)/clock_report.txt PROJECT_DIR=$(PROJECT_DIR) $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/top_clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_report > $(TOP)/clock_report.log 2>&1 || { tail -20 $(TOP)/clock_report.log; exit 1; }
+	sed -n '1,/^$$/p' $(TOP)/clock_report.txt
+
+# bump feed points of the sign-off configuration, from the routed die
+power-sources-top: $(TOP_RESULTS)/6_final.def $(PROJECT_DIR)/scripts/top_power_sources.py
+	python3 $(PROJECT_DIR)/scripts/top_power_sources.py $(TOP_RESULTS)/6_final.def $(PROJECT_DIR)/signoff/car_top.toml
+
+# Flat timing reads both levels' final netlists and parasitics. Sign-off's own
+# extraction is taken where a whole run has left it, else the flows' SPEF.
+TILE_RESULTS_DIR ?= $(BUILD)/car_tile/flow/results/asap7/car_tile/base
+FLAT_OUT     := $(BUILD)/handoff/flat
+FLAT_ENV      = FLAT_OUT=$(FLAT_OUT) PROJECT_DIR=$(PROJECT_DIR) \
+                TOP_NETLIST_FINAL=$(TOP_RESULTS)/6_final.v TILE_NETLIST_FINAL=$(TILE_RESULTS_DIR)/6_final.v \
+                TOP_PARASITICS=$(BUILD)/signoff/car_top/parasitics TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+                TILE_PARASITICS=$(BUILD)/signoff/car_tile/parasitics TILE_SPEF=$(TILE_RESULTS_DIR)/6_final.spef
+
+# Both targets time the databases as they stand and rebuild neither level.
+FLAT_INPUTS  := $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TILE_RESULTS_DIR)/6_final.v $(TILE_RESULTS_DIR)/6_final.spef
+
+flat-timing: $(PROJECT_DIR)/scripts/flat_timing.tcl
+	for file in $(FLAT_INPUTS); do test -f $$file || { echo "flat timing: no $$file"; exit 1; }; done
+	mkdir -p $(FLAT_OUT)
+	$(FLAT_ENV) $(PNR) -exit -threads $(THREADS) $(PROJECT_DIR)/scripts/flat_timing.tcl > $(FLAT_OUT)/flat_timing.log 2>&1 \
+	  || { tail -20 $(FLAT_OUT)/flat_timing.log; exit 1; }
+	cat $(FLAT_OUT)/summary.txt
+
+map-latency-timing: $(PROJECT_DIR)/scripts/flat_timing_load.tcl $(PROJECT_DIR)/scripts/map_latency_timing.tcl
+	for file in $(FLAT_INPUTS); do test -f $$file || { echo "map latency timing: no $$file"; exit 1; }; done
+	mkdir -p $(FLAT_OUT)
+	$(FLAT_ENV) $(PNR) -exit -threads $(THREADS) $(PROJECT_DIR)/scripts/map_latency_timing.tcl \
+	  > $(FLAT_OUT)/map_latency.log 2>&1 || { tail -20 $(FLAT_OUT)/map_latency.log; exit 1; }
+	cat $(FLAT_OUT)/map_latency_summary.txt
+
+signoff-top: $(TOP_RESULTS)/6_final.gds
+	cd $(PROJECT_DIR) && signoff run signoff/car_top.toml -j $(THREADS) --out build/signoff/car_top
 
 early-top: $(TOP)/placed.def
 	cd $(PROJECT_DIR) && signoff run signoff/car_top.toml --early build/car_top/placed.def
