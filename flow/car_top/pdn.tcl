@@ -15,9 +15,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch [expr {$bump_pitch / 2}] \
-  -offset [expr {$bump_pitch / 8}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch [expr {$bump_pitch / 4}] \
+  -offset [expr {$bump_pitch / 16}]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $bump_pitch \
   -offset [expr {$bump_pitch / 4}]
 
