@@ -24,16 +24,34 @@ step() {
   fi
 }
 
-# function: sources, bench and mutants at both levels
 step cases make cases
-step signoff-top-function signoff run signoff/car_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top
-step signoff-tile-function signoff run signoff/car_tile.toml --only lock,design,bench -j 8 --out build/signoff/ci_tile
 
-# tile flow through global placement, its checks, equivalence and early sign-off
+# The top's function checks, mutants included, take the longest, so they run
+# beside the rest on half the cores.
+signoff run signoff/car_top.toml --only lock,design,bench,coverage,mutants -j 7 \
+  --out build/signoff/ci_top > build/ci/signoff-top-function.log 2>&1 &
+top_function=$!
+top_function_start=$SECONDS
+
+# tile: function checks, then the flow through placement to GDS and views,
+# its checks, equivalence and early sign-off
+step signoff-tile-function signoff run signoff/car_tile.toml --only lock,design,bench,coverage,mutants -j 4 \
+  --out build/signoff/ci_tile
 step tile-flow make ci-tile
 
-# top netlist and its early sign-off
-step top-early make ci-top
+# top netlist through placement and its early sign-off
+step top-flow make ci-top
+
+echo "== signoff-top-function: waiting"
+if wait "$top_function"; then
+  passed=$((passed + 1))
+  echo "PASS signoff-top-function ($((SECONDS - top_function_start)) s)"
+else
+  failed=$((failed + 1))
+  failures+=("signoff-top-function")
+  echo "FAIL signoff-top-function ($((SECONDS - top_function_start)) s)"
+  tail -25 build/ci/signoff-top-function.log
+fi
 
 for name in "${failures[@]}"; do
   echo "failed: $name (log build/ci/$name.log)"
