@@ -254,6 +254,6 @@ signoff:
 # hand-off views of both levels
 HANDOFF := $(BUILD)/handoff
 
-handoff: $(TILE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
+handoff: views-top
 	PROJECT_DIR=$(PROJECT_DIR) HANDOFF=$(HANDOFF) TILE=$(TILE) TILE_RESULTS=$(TILE_RESULTS) \
 	  TOP=$(TOP) TOP_RESULTS=$(TOP_RESULTS) bash $(PROJECT_DIR)/scripts/handoff.sh

@@ -172,3 +172,26 @@ ci-top:
 
 clean-top:
 	rm -rf $(TOP)
+
+# Hand-off views of the top: the abstract, and one timing view a corner, each
+# corner in a session of its own with the tile's view of that corner.
+TOP_VIEWS    := $(TOP)/views
+TOP_VIEW_SDC := $(TOP_VIEWS)/car_top_views.sdc
+top_view_corner = $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl \
+                  RUN_LOG_NAME_STEM=views_$(1) CORNER=$(2) CORNERS= VIEW_SOURCE=6_final \
+                  TILE_LIB=$(TILE_VIEWS)/car_tile_$(1).lib \
+                  LAYER_PARASITICS_FILE=$(PROJECT_DIR)/flow/car_tile/layer_rc.tcl \
+                  VIEW_SDC=$(TOP_VIEW_SDC) VIEW_LIBRARY=car_top_$(1) VIEW_LIB=$(TOP_VIEWS)/car_top_$(1).lib \
+                  VIEW_LEF=$(3) VIEW_CORNER=$(1) VIEW_INSERTION= > $(TOP)/views_$(1).log 2>&1 \
+                  || { tail -20 $(TOP)/views_$(1).log; exit 1; }
+
+$(TOP_VIEW_SDC): $(TOP_SDC)
+	mkdir -p $(TOP_VIEWS)
+	sed '/set_driving_cell/d' $< > $@
+
+views-top: $(TOP_VIEW_SDC) $(PROJECT_DIR)/flow/scripts/write_views.tcl
+	test -f $(TOP_RESULTS)/6_final.odb || { echo "no routed top at $(TOP_RESULTS)/6_final.odb"; exit 1; }
+	$(call top_view_corner,ss,WC,$(TOP_VIEWS)/car_top.lef)
+	$(call top_view_corner,tt,TC,)
+	$(call top_view_corner,ff,BC,)
+	ls -l $(TOP_VIEWS)
