@@ -212,5 +212,7 @@ Assertions in the RTL and the testbench are active in every run.
      - Sign-off counts each hardened tile at its own run's power, which
        includes its four SRAMs. The tile's own run is the top testbench's
        workload observed at ``dut.u_tile0``, and the 3% limit is split as
-       2.0% for the top and 1.0% for the tile.
-     - top IR drop in sign-off
+       2.0% for the top and 1.0% for the tile. With that load the top first
+       dropped 2.73%, and M7 and M8 straps twice as dense over the die brought
+       it to 1.88%.
+     - top IR drop in sign-off, runs P3 and P4

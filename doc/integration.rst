@@ -123,7 +123,8 @@ View                        File
 layout                      ``LEVEL/LEVEL.gds``, the top with its
                             tiles merged
 abstract                    ``LEVEL/LEVEL.lef``
-timing views                ``LEVEL/LEVEL_ss.lib``, ``LEVEL/LEVEL_ff.lib``
+timing views                ``LEVEL/LEVEL_ss.lib``, ``LEVEL/LEVEL_tt.lib``,
+                            ``LEVEL/LEVEL_ff.lib``
 netlist                     ``LEVEL/LEVEL.v``
 parasitics                  ``LEVEL/LEVEL.spef``
 constraints                 ``LEVEL/LEVEL_func.sdc``,

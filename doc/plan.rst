@@ -316,30 +316,32 @@ a central column separates west from east.
 =============================================  ==============  ==========
 Figure                                         Value           Status
 =============================================  ==============  ==========
-die side, 2 x 145 + 10                         300 um          planned
-column width, 300 - 2 x 95                     110 um          planned
-middle band, 2 x 25 + 10                       60 um           derived
+die side, 2 x 154.44 + 10                      318.87 um       run P2
+column width, 318.87 - 2 x 101.628             115.614 um      run P2
+middle band                                    64.0 um         run P2
 bank rows, 2 x 84                              168 um          kit
-north and south ends of the column             36 um each      planned
-top area, 300 x 300 - 4 x 13,775               34,900 um2      planned
-top utilization, (11,236 + 1,750) / 34,900     37%             planned
+bank pin channels                              20.4 um each    run P2
+top standard cells                             32,397          run P2
+die utilization, tiles and banks included      78.7%           run P2
 =============================================  ==============  ==========
 
 The die side must equal both two tile heights plus the channel and two tile
 widths plus the column, so the column width is ``2H + 10 - 2W``. The column
 holds the eight banks in two rows of four, north and south of the middle
 band, each row as two facing pairs whose pins share a channel. Four banks
-take 66.9 um of the 110 um, which leaves 43 um for the two shared channels.
+take 66.9 um of the 115.6 um, which leaves 48.7 um for the two shared
+channels, 20.4 um each once the halos are taken off.
 A pair brings 2 x 267 = 534 signals into its channel, and these run north or
 south to the middle band on M3, M5 and M7, which have 64 vertical tracks per
 um together. At half of those tracks a channel needs about 17 um, so the two
-channels fit with about 9 um to spare. A measured tile area that makes the
+channels fit with a few um to spare. A measured tile area that makes the
 column narrower than about 101 um must be met with a narrower and taller
 tile, not a wider column.
 
 The middle band is as tall as the pin spans that face it. A north tile's pins
 run 25 um up from the channel and a south tile's 25 um down, so the band is
-2 x 25 + 10 = 60 um and no tile pin faces the back of a bank. It holds the
+at least 2 x 25 + 10 = 60 um, and with 2 um on each side for the pin
+channels' mouths it is 64 um. No tile pin faces the back of a bank. It holds the
 crossbar, the distributor at its west end and the merger at its east end.
 Pixel input pins sit on the west edge at the die's center line and reach the
 distributor through the west plain channel, and the output leaves through the
@@ -347,7 +349,11 @@ east plain channel to pins on the east edge. The AXI slave, the registers and
 the map generator sit in the column's north end under the side and AXI pins.
 Clock, reset and test pins are on the south edge.
 
-The top's standard cells are planned at 14,000, at the same 0.125 um2 a cell.
+The top's standard cells were planned at 14,000. The first synthesis gave
+32,397 (run P2), 9,025 of them registers: the four 16-beat input FIFOs, the
+128-bit return path of the crossbar and the enable multiplexers of ASAP7's
+flops, which have no enable pin, take most of them. We kept every function
+and record the miss against the estimate here and in the run table.
 
 Routing layers
 --------------
@@ -387,10 +393,15 @@ asynchronous crossings apart from the two reset pins.
 The clock enters at the south edge and its root buffer sits in the middle
 band. The top's tree feeds the four tile clock pins first and delays its own
 sinks and the banks' clock pins by the tile's insertion delay, taken from the
-tile's timing view (about 85 ps is expected). Both sides of every tile port
-then see the same clock arrival. The skew this allows at the slow and fast
-corners, and the extra 6 ps of hold margin kept for flat timing, are part of
-the tile's port budgets.
+tile's timing view. That delay is the mean clock arrival at the tile's
+registers, 221.9 ps at SS and 123.4 ps at FF in the routed tile (run T3),
+well above the 85 ps we first assumed. Six ``BUFx12f`` stages delay the
+top's registers, and the threshold-voltage flavour of the four cells of the
+tile branch is chosen on the extracted layout. Both sides of every tile port
+then see the same clock arrival, within -0.5 to +9.5 ps at SS and -8.2 to
++6.6 ps at FF (run P3). The skew this allows at the slow and fast corners,
+and the extra 6 ps of hold margin kept for flat timing, are part of the
+tile's port budgets.
 
 Resets
 ======
@@ -478,6 +489,17 @@ The tile's port budgets, the skew they allow and the hold margin kept for
 flat timing are derived in the section *Tile port budgets* of `Anoa-CAR port
 budgets <budgets.rst>`_. The tile meets them in its own sign-off, and the
 flat timing run checks them across both levels.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``bc1cb02`` (the last change to ``rtl/``). At
+freeze the testbench reached 99.9% of the RTL's lines and 99.6% of its
+branches, and caught 30 of 30 drawn mutants and 16 of 20 in control logic at
+the top, 30 of 30 and 20 of 20 in the tile (run P4's sign-off). The tile
+outline of 101.628 x 154.44 um (15,695 um2) and the die of 318.87 um square
+(101,678 um2) follow from it. A later change to the RTL needs a reason from
+a report, a review or a failing test.
 
 Targets
 =======
