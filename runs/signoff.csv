@@ -15,17 +15,17 @@ car_tile,timed_endpoints,27288
 car_tile,wire_length_um,182236
 car_top,bench_columns,31
 car_top,bench_pixels_per_cycle,0.6615
-car_top,cell_area_um2,6524.03
+car_top,cell_area_um2,6466.01
 car_top,core_area_um2,101678
 car_top,die_area_um2,101678
 car_top,excepted_endpoints,8
 car_top,exceptions,8
-car_top,hold_slack_ns,0.008689
+car_top,hold_slack_ns,0.008535
 car_top,max_delays_ns,1
 car_top,period_ns,1
-car_top,power_mw,179.66
-car_top,setup_slack_ns,0.076811
+car_top,power_mw,179.554
+car_top,setup_slack_ns,0.063171
 car_top,synth_cells,32389
 car_top,throughput_ratio,0.981581
 car_top,timed_endpoints,40316
-car_top,wire_length_um,454731
+car_top,wire_length_um,455762

@@ -1,0 +1,95 @@
+====
+Runs
+====
+
+Every run that decided something, in the order they were made. Slack is the
+worst setup slack at SS and the worst hold slack (SS for placement with ideal
+clocks, both corners once the tree is built). Area counts standard cells,
+taps and macros. Each record gives the paths, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS / TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - T1
+     - car_tile
+     - placement, 95.04 x 165.24 um
+     - 0 / 0 (+30.0)
+     - +34.6
+     - 0
+     - not routed
+     - 8,874 cells with scan
+     - `t1_tile_place.rst`_
+   * - P1
+     - car_top
+     - placement on a stand-in of T1
+     - 0 / 0 (+0.1)
+     - +31.0
+     - 0.098 (placement)
+     - not routed
+     - die 340.47 x 340.47
+     - `p1_top_place.rst`_
+   * - T2
+     - car_tile
+     - placement, 101.628 x 154.44 um
+     - 0 / 0 (+38.5)
+     - +6.1
+     - 0
+     - not routed
+     - 9,165
+     - `car_tile_place.rst`_
+   * - T3
+     - car_tile
+     - routed, GDS, sign-off
+     - 0 / 0 (+31.1)
+     - +11.6 (FF)
+     - 0
+     - 0
+     - 9,441
+     - `car_tile_route.rst`_
+   * - P2
+     - car_top
+     - placement on the T3 views, with scan
+     - 0 / 0 (+51.0)
+     - -0.3 (ideal clocks)
+     - 0
+     - not routed
+     - die 318.87 x 318.87
+     - `car_top_place.rst`_
+   * - P3
+     - car_top
+     - clock tree, routed, GDS, sign-off
+     - 0 / 0 (+76.8)
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 6,524 cells, 79.4% of die
+     - `car_top_route.rst`_
+   * - P4
+     - car_top
+     - denser grid over the tiles, routed, sign-off
+     - 0 / 0 (+63.2)
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 6,466 cells, 79.3% of die
+     - `car_top_ir.rst`_
+
+.. _t1_tile_place.rst: t1_tile_place.rst
+.. _p1_top_place.rst: p1_top_place.rst
+.. _car_tile_place.rst: car_tile_place.rst
+.. _car_tile_route.rst: car_tile_route.rst
+.. _car_top_place.rst: car_top_place.rst
+.. _car_top_route.rst: car_top_route.rst
+.. _car_top_ir.rst: car_top_ir.rst
+
+``signoff.csv`` holds the figures of the last recorded sign-off run at each
+level, which the sign-off command's ``record`` check compares against.
