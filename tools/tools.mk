@@ -38,3 +38,8 @@ sed -e 's|@TOP@|$(1)|g' $(PROJECT_DIR)/tools/eqcheck_job.yaml > $(4)/in/job.yaml
 for lib in $(EQ_LIB_FILES); do echo "  - '$$lib'" >> $(4)/in/job.yaml; done
 cd $$(realpath $(4)) && $(EQCHECK) --config in/job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 endef
+
+# one Tcl script in the router: script, then environment settings
+define pnr_script
+env $(2) $(PNR) -threads $(THREADS) -exit $(1)
+endef
