@@ -148,14 +148,14 @@ FLAT_INPUTS  := $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TILE_RESU
 flat-timing: $(PROJECT_DIR)/scripts/flat_timing.tcl
 	for file in $(FLAT_INPUTS); do test -f $$file || { echo "flat timing: no $$file"; exit 1; }; done
 	mkdir -p $(FLAT_OUT)
-	$(FLAT_ENV) $(PNR) -exit -threads $(THREADS) $(PROJECT_DIR)/scripts/flat_timing.tcl > $(FLAT_OUT)/flat_timing.log 2>&1 \
+	$(call pnr_script,$(PROJECT_DIR)/scripts/flat_timing.tcl,$(FLAT_ENV)) > $(FLAT_OUT)/flat_timing.log 2>&1 \
 	  || { tail -20 $(FLAT_OUT)/flat_timing.log; exit 1; }
 	cat $(FLAT_OUT)/summary.txt
 
 map-latency-timing: $(PROJECT_DIR)/scripts/flat_timing_load.tcl $(PROJECT_DIR)/scripts/map_latency_timing.tcl
 	for file in $(FLAT_INPUTS); do test -f $$file || { echo "map latency timing: no $$file"; exit 1; }; done
 	mkdir -p $(FLAT_OUT)
-	$(FLAT_ENV) $(PNR) -exit -threads $(THREADS) $(PROJECT_DIR)/scripts/map_latency_timing.tcl \
+	$(call pnr_script,$(PROJECT_DIR)/scripts/map_latency_timing.tcl,$(FLAT_ENV)) \
 	  > $(FLAT_OUT)/map_latency.log 2>&1 || { tail -20 $(FLAT_OUT)/map_latency.log; exit 1; }
 	cat $(FLAT_OUT)/map_latency_summary.txt
 
