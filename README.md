@@ -52,7 +52,7 @@ placement to GDS and timing views, with the floorplan, scan, pin-track and
 SLVT checks and their bad inputs, proves the placed netlist equal to the RTL,
 and runs the early sign-off. It then takes the top through placement with
 its floorplan check and early sign-off. It ends with a line
-`N passed, M failed` and took 20.5 minutes on a clean clone.
+`N passed, M failed`, and took 17.5 minutes on a clean clone.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and runs the
 sign-off command and the project's own checks (outside CI): the four-state
