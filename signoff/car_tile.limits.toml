@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Tile outline at 56% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 15700

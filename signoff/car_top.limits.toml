@@ -60,3 +60,8 @@ output_ns = [0.0, 0.8]
 figure = "throughput_ratio"
 value = "bench_pixels_per_cycle / (4 * bench_columns / 184)"
 min = 0.93
+
+# Square die that the tile outline, the channels and the central column give
+[[goal]]
+figure = "die_area_um2"
+max = 101700
