@@ -58,7 +58,7 @@ TILE_CTS_VARS := CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL SETUP_SLACK_MARGIN
 FORCE:
 
 $(TILE_STAMPS)/synth.sha: FORCE
-	@$(stage_stamp) --files $(PROJECT_DIR)/designs/car_tile.json $(TILE_FILES) $(TILE_SDC) $(PROJECT_DIR)/tools/synth.tcl
+	@$(stage_stamp) --files $(TILE_FILES) $(TILE_SDC) $(PROJECT_DIR)/tools/synth.tcl
 
 $(TILE_STAMPS)/outline.sha: FORCE
 	@$(stage_stamp) --vars "TILE_HEIGHT TILE_UTILIZATION TILE_MARGIN IO_PLACER_H" \
@@ -119,6 +119,7 @@ image-tile: $(TILE)/car_tile_placed.png
 
 $(TILE)/car_tile_routed.png: $(TILE_RESULTS)/6_final.odb $(PROJECT_DIR)/flow/scripts/save_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TILE_RESULTS)/6_final.def IMAGE_FILE=$@ LEF_FILES="$(TILE_IMAGE_LEFS)" \
+	  IMAGE_WIRES=1 IMAGE_RESOLUTION=0.25 \
 	  openroad -exit -no_splash $(PROJECT_DIR)/flow/scripts/save_image.tcl > $(TILE)/image_routed.log 2>&1 \
 	  || { tail -20 $(TILE)/image_routed.log; exit 1; }
 

@@ -47,9 +47,12 @@ $(TOP_FLOW_SDC): $(TOP_SDC)
 	mkdir -p $(TOP)
 	sed '/set_case_analysis/d' $< > $@
 
+# The list is rewritten only when it changes, because design.json also holds
+# the bench's settings.
 $(TOP)/rtl.f: $(PROJECT_DIR)/design.json $(TOP_FILES)
 	mkdir -p $(TOP)
-	printf '%s\n' $(TOP_FILES) > $@
+	printf '%s\n' $(TOP_FILES) > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(TOP)/synth/car_top.v: $(TOP)/rtl.f $(TOP_SDC) $(TILE_LIB) $(PROJECT_DIR)/tools/synth.tcl
 	rm -rf $(TOP)/synth
