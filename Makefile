@@ -227,13 +227,17 @@ clean-tile:
 include $(wildcard $(PROJECT_DIR)/flow/car_top/top.mk)
 
 # test cases and the project's own simulation checks
-.PHONY: cases sim-xcheck sim-map-latency sim-scan-tile sim-scan-top ci signoff handoff
+.PHONY: cases sim-xcheck sim-full-picture sim-map-latency sim-scan-tile sim-scan-top ci signoff handoff
 
 cases:
 	python3 $(PROJECT_DIR)/model/car_model.py cases --out $(BUILD)/cases
 
 sim-xcheck:
 	$(PROJECT_DIR)/scripts/sim_xcheck.sh
+
+# one 3840 x 2160 picture against the model, outside CI
+sim-full-picture:
+	$(PROJECT_DIR)/scripts/sim_full_picture.sh
 
 sim-map-latency:
 	$(PROJECT_DIR)/scripts/sim_map_latency.sh

@@ -76,7 +76,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=registers",
-      "+test=slot_reuse"
+      "+test=slot_reuse",
+      "+test=weights_midpicture"
     ]
   },
   "spec": "doc/interface.rst",

@@ -449,10 +449,41 @@ index ``j`` is ordered as follows:
 ``k = 3dy + dx`` is the tap, ``dy`` and ``dx`` from 0 to 2, with ``dy`` = 0
 the row above and ``dx`` = 0 the column to the west.
 
-Weights, biases and shifts may be written at any time and take effect within
-a few cycles; a write during a picture changes the filter for the pixels that
-follow, at a point that is not specified. ``HEIGHT``, ``NEUTRAL`` and the
-``LUT`` are written only while ``CTRL.ENABLE`` is 0 after a core reset.
+Weights, biases and shifts may be written at any time, also while a picture
+streams. A write is in effect in every tile by the edge that completes its
+write response. Output line ``y`` of a stripe is filtered entirely with the new
+values when the first beat of input line ``y`` of that stripe is taken after
+that edge, and entirely with the old values when its last beat left before the
+write's address or data handshake. Lines in between may have either values or
+a mixture of both. When a whole set is written, the first handshake and the
+last response bound this window. ``HEIGHT``, ``NEUTRAL`` and the ``LUT`` are
+written only while ``CTRL.ENABLE`` is 0 after a core reset.
+
+Read timing
+-----------
+
+A read takes its value at a fixed point. When the slave holds no other access
+and owes no response, a read whose address handshake completes at rising edge
+``n`` of ``clk`` (an edge of ``axi_clk``) returns ``CTRL``, ``STATUS``,
+``HEIGHT``, ``NEUTRAL``, ``DROPPED`` or a ``LUT`` entry as it stands after edge
+``n+4``. The flags and the counter that the hardware sets follow their events
+at the pins by a fixed number of edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event, handshake at edge ``e``
+     - Register change
+     - In effect after edge
+   * - an input beat that breaks the framing
+     - ``STATUS.FRAME_ERR`` set
+     - ``e+2``
+   * - a side record that is dropped
+     - ``STATUS.REC_DROP`` set and ``DROPPED`` counted
+     - ``e+3``
+
+For example, a read whose address is taken at edge ``n`` sees the framing error
+of a beat taken at edge ``n+2``, but not that of a beat taken at edge ``n+3``.
 
 Filter
 ======
@@ -603,6 +634,12 @@ Map port
 A tile has at most one map read outstanding and issues the next only after the
 response has arrived. Its address is ``960S + 120b + u`` with ``u`` from 0 to
 29 for its own stripe.
+
+``map_rsp_data`` changes only at an edge after which ``map_rsp_valid`` is high,
+and holds the last word otherwise, so the return buses stay quiet between
+responses. The one exception is the edge at which a core reset takes effect in
+the top (the third rising edge of ``clk`` after ``rst_n`` falls), where a word
+in flight may still be loaded without ``map_rsp_valid``.
 
 Resets and restart
 ==================

@@ -58,7 +58,9 @@ plus 512 times the sum of the channel's weights.
 
 A run has one phase ``a``, or two (``a`` and ``b``) when the testbench
 applies a core reset between them. ``core_reset_after`` names the phase that
-the reset cuts. Each phase has these fields.
+the reset cuts. A run marked ``long`` is written only when ``--run`` names it,
+so that ``make cases`` leaves out the full picture. Each phase has these
+fields.
 
 =====================  ==========================================================
 Field                  Meaning
@@ -75,6 +77,8 @@ Field                  Meaning
 ``bursts``             ``fixed`` with a length, or ``random`` with a seed and
                        the largest number of bursts a line
 ``expect_dropped``     the drop count the model must reach
+``midpicture``         a second weight set, which the testbench writes while the
+                       picture streams
 =====================  ==========================================================
 
 Every stripe sends the same number of bursts in each line. Otherwise the turn
@@ -116,6 +120,11 @@ File            Digits  Line
                         ``STATUS[1:0]`` and ``DROPPED`` at the end of the phase
 ==============  ======  ===========================================================
 
+A phase with ``midpicture`` also gets ``midsetup.hex`` (the tile word writes
+of the second set, as in ``setup.hex``), ``midoutS.hex`` (the whole picture
+filtered with the second set, as in ``outS.hex``) and ``midsizes.hex`` (lines
+of midsetup and midout0 to midout3).
+
 The phase that a core reset cuts has ``STATUS`` and ``DROPPED`` written as 0
 and its outputs are checked as a prefix of each stripe's stream. Every setup
 writes all the registers that the expected output depends on, so a run does
@@ -126,43 +135,89 @@ Bench runs
 
 The testbench takes the run's folder from ``+test=NAME``.
 
-==================  ==============================  ==================================================
-Run                 Stimulus                        Covers
-==================  ==============================  ==================================================
-``workload``        one 3840 x 6 band, coded        sustained throughput with bursts of 8, the end
-                    picture, 64 to 8 blocks         of a picture shorter than one CTU row, activity
-                                                    for power
-``backpressure``    3840 x 8, random pixels,        random output back-pressure, bursts of 1 to 8,
-                    random reserved bits            input gaps from none to 97% in spells of 200 to
-                                                    800 cycles, so tile receivers drain and refill,
-                                                    reserved record bits ignored
-``tall``            3840 x 72, two CTU rows         a partial last CTU row, slot 1, the generator
-                                                    writing while tiles read
-``stall_map``       3840 x 6, as ``workload``       every tile waiting on its slot (records start
-                                                    once the input has stalled for 3000 cycles),
-                                                    then records that arrive late and slowly
-``two_pictures``    two 3840 x 6 pictures           back-to-back pictures, the second map in slot 1,
-                                                    higher QP range in the second
-``bad_records``     two 3840 x 12 pictures,         all three drop rules, ``NEUTRAL`` fill with a
-                    ``NEUTRAL`` = ``0x907F8871``    non-default value, the new-picture rule,
-                                                    ``STATUS.REC_DROP`` and ``DROPPED`` = 4
-``full_range``      3840 x 8 ramp and flat fields   luma minus 512, bias folding, layer-1
-                    at 0, 511, 512 and 1023         accumulator wrap, output clamps at 0 and 1023
-``core_reset``      3840 x 8 cut by a core reset,   core reset in mid-traffic, full setup after it
-                    then 3840 x 6                   with the ``dense`` weight set
-``axi_reset``       3840 x 8                        AXI reset in mid-traffic, the core keeps its
-                                                    configuration and finishes the picture
-``registers``       3840 x 6 after the register     every register, every tile word with a pattern
-                    tests                           and its complement, strobes, address and data
-                                                    order, a second write address and a third read
-                                                    address held off while the slave is full, a read
-                                                    in flight when the core reset arrives,
-                                                    ``HEIGHT`` written 2160 and then 6 through
-                                                    ``TILE_CFG[0x3A]``
-``slot_reuse``      three 3840 x 6 pictures,        slots 0, 1 and 0 again without a reset, so the
-                    random content in the second    generator waits for the tiles to free slot 0
-                                                    with ``side_ready`` low
-==================  ==============================  ==================================================
+======================  ==============================  ==================================================
+Run                     Stimulus                        Covers
+======================  ==============================  ==================================================
+``workload``            one 3840 x 6 band, coded        sustained throughput with bursts of 8, the end
+                        picture, 64 to 8 blocks         of a picture shorter than one CTU row, activity
+                                                        for power
+``backpressure``        3840 x 8, random pixels,        random output back-pressure, bursts of 1 to 8,
+                        random reserved bits            input gaps from none to 97% in spells of 200 to
+                                                        800 cycles, so tile receivers drain and refill,
+                                                        reserved record bits ignored
+``tall``                3840 x 129, three CTU rows      a last CTU row of one line, slots 1 and 0 again,
+                                                        the generator writing while tiles read, the
+                                                        tiles' line counts past 128
+``stall_map``           3840 x 6, as ``workload``       every tile waiting on its slot (records start
+                                                        once the input has stalled for 3000 cycles),
+                                                        then records that arrive late and slowly
+``two_pictures``        two 3840 x 6 pictures           back-to-back pictures, the second map in slot 1,
+                                                        higher QP range in the second
+``bad_records``         two 3840 x 12 pictures,         all three drop rules, ``NEUTRAL`` fill with a
+                        ``NEUTRAL`` = ``0x907F8871``    non-default value, the new-picture rule,
+                                                        ``STATUS.REC_DROP`` and ``DROPPED`` = 4
+``full_range``          3840 x 8 ramp and flat fields   luma minus 512, bias folding, layer-1
+                        at 0, 511, 512 and 1023         accumulator wrap, output clamps at 0 and 1023
+``core_reset``          3840 x 8 cut by a core reset,   core reset in mid-traffic, full setup after it
+                        then 3840 x 6                   with the ``dense`` weight set
+``axi_reset``           3840 x 8                        AXI reset in mid-traffic, the core keeps its
+                                                        configuration and finishes the picture
+``registers``           3840 x 6 after the register     every register, every tile word with a pattern
+                        tests                           and its complement, strobes, address and data
+                                                        order, a second write address and a third read
+                                                        address held off while the slave is full, a read
+                                                        in flight when the core reset arrives,
+                                                        ``HEIGHT`` written 2160 and then 6 through
+                                                        ``TILE_CFG[0x3A]``, reads of ``STATUS`` and
+                                                        ``DROPPED`` placed against a bad beat and
+                                                        dropped records at the edges of the read timing
+``slot_reuse``          three 3840 x 6 pictures,        slots 0, 1 and 0 again without a reset, so the
+                        random content in the second    generator waits for the tiles to free slot 0
+                                                        with ``side_ready`` low
+``weights_midpicture``  3840 x 12, ``natural`` set,     weight, bias and shift writes during a picture,
+                        then every tile word of the     checked against the bound in the interface
+                        ``dense`` set written after
+                        three output lines a stripe
+======================  ==============================  ==================================================
+
+In ``weights_midpicture`` the testbench keeps every output beat with the edge
+at which it left, and the edge at which each input line started. An output
+line whose last beat left before the first of the 56 writes must equal the
+model's output with the old set, and a line whose input line started after the
+last write response must equal the output with the new set. The lines in
+between are checked for ``sof`` and ``eol`` only, and every stripe must have
+lines of both kinds. With the committed definition, 11 lines come out with the old
+set, 24 with the new, and 13 lie in the window. Of the window's 12,480 pixels,
+1,020 equal the old output and 3,545 the new one, and the rest come from a
+mixture.
+
+``HEIGHT`` is tested at both of its limits. Every six-line run uses the
+smallest height, and the full picture below the largest.
+
+The sign-off simulator took these wall times on the shared machine.
+
+======================  =======
+Run                     Seconds
+======================  =======
+``workload``                1.1
+``backpressure``            2.1
+``stall_map``               1.6
+``tall``                   16.1
+``two_pictures``            2.2
+``bad_records``             3.8
+``full_range``              1.7
+``core_reset``              1.6
+``axi_reset``               1.1
+``registers``               6.4
+``slot_reuse``              2.3
+``weights_midpicture``      2.6
+all 12                     42.5
+======================  =======
+
+The total is 2.5 s over the 40 s that sign-off asks for. ``tall`` alone takes
+16 s, because the tiles need about 5,900 cycles a line and a picture needs 129
+lines to reach line 128. The 72-line ``tall`` took 11.4 s in the last sign-off
+run.
 
 The weights are chosen to look like a trained filter. Layer 1 has a
 smoothing, two Sobel and a Laplacian kernel, layer 2 mixes them into
@@ -190,7 +245,7 @@ Finding        Covered by
 =============  ===============================================================================
 R1             ``backpressure`` with random ``pix_out_ready``, and the full-receiver assertion
 R2             ``stall_map``, ``tall`` and ``two_pictures`` (generator writes during tile reads)
-R3             ``tall`` (72 lines), ``two_pictures``, ``workload`` ending by itself
+R3             ``tall`` (129 lines), ``two_pictures``, ``workload`` ending by itself
 R4, R12        ``bad_records``
 R5             ``full_range``
 R6, R13        ``core_reset`` and ``axi_reset``, with an access in the first cycle after each
@@ -215,9 +270,13 @@ stands, since ``designs/car_tile.json`` names the top testbench with
 Level      Runs  Lines       Branches    Mutants, all    Mutants, control    Mutants
                                                                              run time
 =========  ====  ==========  ==========  ==============  ==================  ========
-car_top    11    1101/1104   472/475     30 of 30        16 of 20            14 min
-car_tile   11    542/543     211/212     30 of 30        20 of 20            7 min
+car_top    12    1101/1102   473/474     30 of 30        16 of 20            14 min
+car_tile   12    542/543     211/212     30 of 30        20 of 20            7 min
 =========  ====  ==========  ==========  ==============  ==================  ========
+
+Lines and branches come from a coverage run with all 12 runs. The mutant
+figures come from the last full sign-off, which had 11 runs, and the mutant
+check has not been run on the 12 runs yet.
 
 The bars are 90% for lines and branches, 26 of 30 mutants over all modules
 and 14 of 20 in control logic. Before the changes below the top caught 29 of
@@ -241,33 +300,58 @@ answered as follows.
   pattern had that bit at 0. ``registers`` now writes every tile word with its
   pattern and with the complement.
 
-Four control mutants of the top survive, and no run can catch them.
+That sign-off run, with 11 runs, left four control mutants of the top alive.
+Each is answered below. We checked every answer by applying the mutant by hand
+to a copy of the RTL and running the checks on the copy, which must fail
+there and pass on the RTL. The next full sign-off gives the new figure, and
+we expect 18 of 20 from it, because two of the four stay alive for the reasons
+given.
 
-============================================  =======================================================
-Mutant                                        Why no run fails
-============================================  =======================================================
-``u_regs.local_rdata`` loaded while           A read returns the register a few cycles later than
-``access_valid`` is low                       the access, which the specification leaves open.
-``u_crossbar.tile_rsp_data`` loaded in        The tile takes the word only with ``map_rsp_valid``,
-every cycle                                   so nothing changes at the pins of ``car_top``.
-bit 7 of the tile receiver's line count       It shows only from line 128 of a picture. A 129-line
-stuck at 0                                    picture takes about 45 s to simulate, more than all
-                                              runs together may use.
-``luma_top_select`` inverted                  It swaps the roles of the two line memories
-                                              everywhere, which gives an equivalent design.
-============================================  =======================================================
+============================================  =======================================================  ====================================
+Mutant                                        Answer                                                   Applied by hand
+============================================  =======================================================  ====================================
+``u_regs.local_rdata`` loaded while           The interface now gives the edge at which a read         ``registers`` fails with three
+``access_valid`` is low                       samples, and the edges at which ``FRAME_ERR``,           errors, the DROPPED and REC_DROP
+                                              ``REC_DROP`` and ``DROPPED`` follow their events.        reads of a record two edges after
+                                              ``registers`` places a bad beat and dropped records on   the address and the FRAME_ERR read
+                                              both sides of that edge.                                 of a beat three edges after it
+``u_crossbar.tile_rsp_data`` of tile 1        It shows only at the ports of the tiles, which the       ``sim_xcheck`` fails at cycle
+loaded in every cycle                         sign-off testbench may not reach, so it stays alive      31,219 (tile 1); the sign-off
+                                              there. The interface now states that ``map_rsp_data``    runs all pass
+                                              holds between responses, and ``sim_xcheck`` checks
+                                              that at all four tiles, with its core reset placed
+                                              while a word of tile 1 is in the return register.
+bit 7 of the tile receiver's line count       ``tall`` now has 129 lines.                              ``tall`` fails, with ``TILE_ERR``
+stuck at 0 (tile 1)                                                                                    and ``stat_error`` of tile 1 set
+``luma_top_select`` of tile 2 inverted        An equivalent design, see below.                         all 12 runs pass
+============================================  =======================================================  ====================================
 
-Three branches of the top stay unreached. The generator's ``default`` state
-arm cannot be reached, because the state is a 3-bit encoding of seven states.
-The generator losing a bank to a tile read is reachable but rare. The else
-branch of ``car_check_arm``, which arms the assertions, needs a first reset
-shorter than four cycles. ``slot_reuse`` is the only run in which the
-generator waits for a free slot.
+The inverted ``luma_top_select`` swaps the two luma line memories for reading
+and for writing together, since the select register is the only thing that
+tells them apart and the luma buffer uses it for both. The two memories are
+the same macro with the same address and read enable, so the mutant behaves
+like the RTL with the memories relabelled. Only their contents at power-up or
+after a core reset, which does not clear them, could tell the two apart, and
+no pixel that reaches the output is ever read from a word that was not written
+in the same picture. In pass 0 layer 1 is idle, and the window columns read
+then have left the window before layer 1 starts in pass 1. In pass 1 the
+memory not yet written holds the top row, and the top edge clamp replaces that
+row with the middle one. From pass 2 on both memories hold lines of the
+picture. The proof in sign-off cannot show this, because it cuts the memories
+out, so the mutant stays a survivor that no test can kill.
+
+One line and one branch of the top stay unreached, the else branch of
+``car_check_arm``, which arms the assertions and needs a first reset shorter
+than four cycles. The generator's ``default`` state arm is excluded, because
+the state is a 3-bit encoding of seven states. The generator losing a bank to
+a tile read, which no run reached before, is now reached.
+``slot_reuse`` and ``tall`` are the runs in which the generator waits for a
+free slot.
 
 Own simulation checks
 =====================
 
-Three checks cover what the sign-off bench does not see. Each script
+Four checks cover what the sign-off bench does not see. Each script
 regenerates what it needs under ``build/``, calls the simulator through the
 hook that ``SIMULATE`` names (``tools/simulate.sh`` by default), and fails
 when the hook is missing or the simulation does not end with its pass line.
@@ -279,7 +363,13 @@ Command                                             Check
                                                     with a core reset and an AXI reset in mid-traffic.
                                                     Every valid, ready, ``sof``, ``eol``, ``resp`` and
                                                     the tiles' status and port controls must be known
-                                                    from the 16th cycle of the first reset on.
+                                                    from the 16th cycle of the first reset on. The
+                                                    core reset takes effect while a map word of tile 1
+                                                    is in the crossbar, and every tile's
+                                                    ``map_rsp_data`` must hold between responses.
+``scripts/sim_full_picture.sh [RTL_FILE ...]``      One 3840 x 2160 picture through ``car_top``
+(``make sim-full-picture``, outside CI)             against the model, which prints the cycle count,
+                                                    the pixels a cycle and the wall time.
 ``scripts/sim_map_latency.sh [RTL_FILE ...]``       Map read latency of every tile to every bank,
                                                     from the tiles' own reads with no other read of the
                                                     same bank open, and from single reads forced on an
@@ -292,18 +382,31 @@ Command                                             Check
                                                     For the top, chains 0 to 15 run through the tiles.
 ==================================================  ===================================================
 
-A stand-in file given to the first two replaces the design file of the same
+A stand-in file given to the first three replaces the design file of the same
 name, which is how a broken copy is tried. The scan check maps every cell to
 its regular-Vt twin, because the kit gives models for that Vt only, and uses
 the project's own clock-gate model.
 
 All 32 pairs of tile and bank read in exactly 7 cycles, with 271 of the
-tiles' own reads and with the forced ones. The runs were seen to fail on
-these inputs:
+tiles' own reads and with the forced ones.
+
+The full picture passes with every one of its 2,073,600 output beats equal to
+the model's. Its outputs take 12,558,187 cycles from the first to the last,
+0.6605 pixels a cycle (0.980 of 4 x 31 / 184), and the whole run 12,571,306
+cycles. The simulation takes 31 s of wall time, and the script 60 s with the
+model's 28 s (1.1 GB). The bench holds a picture of that size only with the
+define ``CAR_FULL_PICTURE``, which the script alone sets.
+
+The checks were seen to fail on these inputs:
 
 =====================  ======================================================  ==========================
 Check                  Bad input                                               Result
 =====================  ======================================================  ==========================
+X check                crossbar that loads tile 1's response data in every     ``map_rsp_data`` of tile 1
+                       cycle                                                   changed without
+                                                                               ``map_rsp_valid``, exit 1
+full picture           tile receiver with bit 7 of its line count stuck at 0   ``TILE_ERR`` reads ``f``,
+                                                                               exit 1
 X check                merger without the reset of ``pix_out_valid``           ``pix_out_valid`` unknown
                                                                                for 13 cycles, exit 1
 map latency            crossbar with one more register on the tile requests    8 cycles everywhere,
@@ -364,9 +467,12 @@ Limits
 
 The model gives no cycle counts, latencies or ready patterns, and the
 testbench checks those. No case file makes a framing error, so
-``STATUS.FRAME_ERR`` is left to directed tests. No run changes weights during
-a picture, and the runs keep every shift at 8 or below (the self test covers
-larger ones). Slot reuse without a reset is covered by ``slot_reuse`` alone.
-No run is taller than 72 lines, so the tiles' line counters never pass 127
-(see the survivors above). The case files depend on NumPy's PCG64 streams and
-are regenerated by ``make``, never committed.
+``STATUS.FRAME_ERR`` is left to directed tests. Weights change during a
+picture only in ``weights_midpicture``, where the lines in the window are not
+compared pixel by pixel, and the runs keep every shift at 8 or below (the self
+test covers larger ones). Slot reuse without a reset is covered by
+``slot_reuse`` and ``tall``. The tiles' line counters pass 128 only in
+``tall`` and the full picture, and only the full picture, which is outside CI,
+reaches 2160 lines. The sign-off runs take more than the 40 s that sign-off
+asks for. The case files depend on NumPy's PCG64 streams and are regenerated
+by ``make``, never committed.

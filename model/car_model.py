@@ -689,6 +689,13 @@ def setup_writes(setup, sets, height):
     return [(address << 32) | (value & 0xFFFFFFFF) for address, value in writes], config, lut, neutral
 
 
+def midpicture_writes(definition, sets):
+    """Tile word writes of a second weight set, sent while a picture streams."""
+    config = FilterConfig.from_set(sets["weights"][definition["weights"]])
+    writes = [((TILE_CFG_BASE + 4 * word) << 32) | (value & 0xFFFFFFFF) for word, value in config.config_words()]
+    return writes, config
+
+
 def build_phase(phase, sets, reset_after, verbose, label):
     pictures = phase["pictures"]
     height = pictures[0]["height"]
@@ -717,6 +724,12 @@ def build_phase(phase, sets, reset_after, verbose, label):
     if "expect_dropped" in phase and generator.dropped != phase["expect_dropped"]:
         raise ModelError(f"{label}: {generator.dropped} records dropped")
 
+    # The output with a second weight set, for writes during the picture
+    midpicture = phase.get("midpicture")
+    if midpicture:
+        mid_setup, mid_config = midpicture_writes(midpicture, sets)
+    mid_outputs = [[] for _ in range(STRIPES)]
+
     # Filter and beats
     rng = np.random.default_rng(phase["bursts"].get("seed", 0))
     stats = {} if verbose else None
@@ -729,6 +742,9 @@ def build_phase(phase, sets, reset_after, verbose, label):
             entries = pixel_entries(block_entries, height)
             out = filter_stripe(stripe_input(picture, s), entries, config, stats)
             outputs[s].append(output_beats(out).ravel())
+            if midpicture:
+                mid_out = filter_stripe(stripe_input(picture, s), entries, mid_config)
+                mid_outputs[s].append(output_beats(mid_out).ravel())
         pix.append(interleave(picture, burst_plan(height, phase["bursts"], rng)))
     pix = np.concatenate(pix)
     problem = check_order(pix, height, len(images))
@@ -745,6 +761,10 @@ def build_phase(phase, sets, reset_after, verbose, label):
         "setup": setup, "pix": pix, "side": side, "outputs": outputs,
         "status": status, "dropped": dropped,
     }
+    if midpicture:
+        result["midpicture"] = {"setup": mid_setup, "outputs": [np.concatenate(o) for o in mid_outputs]}
+        changed = sum(int((a != b).sum()) for a, b in zip(outputs, result["midpicture"]["outputs"]))
+        print(f"{label}: {changed} of {sum(len(o) for o in outputs)} output beats differ between the weight sets")
     if verbose:
         report_phase(label, images, records, generator, stats)
     return result
@@ -761,6 +781,14 @@ def write_phase(folder, result):
     sizes += [len(o) for o in result["outputs"]]
     sizes += [result["status"], result["dropped"]]
     (folder / "sizes.hex").write_text(hex_lines(sizes, 8))
+
+    midpicture = result.get("midpicture")
+    if midpicture:
+        write_hex(folder / "midsetup.hex", midpicture["setup"], 11)
+        for s in range(STRIPES):
+            write_hex(folder / f"midout{s}.hex", midpicture["outputs"][s], 11)
+        sizes = [len(midpicture["setup"])] + [len(o) for o in midpicture["outputs"]]
+        (folder / "midsizes.hex").write_text(hex_lines(sizes, 8))
 
 
 def load_definitions(folder):
@@ -779,6 +807,9 @@ def generate_cases(out, only, verbose, definitions=CASE_DEFINITIONS):
         if missing:
             raise ModelError(f"no definition for {sorted(missing)}")
         runs = {name: runs[name] for name in only}
+    else:
+        # Runs marked long are written only when named
+        runs = {name: run for name, run in runs.items() if not run.get("long")}
 
     for name, run in runs.items():
         run_folder = out / name

@@ -5,9 +5,15 @@ module car_top_tb;
   import car_pkg::*;
 
   localparam int SETUP_MAX = 4096;
-  localparam int PIX_MAX = 131072;
+`ifdef CAR_FULL_PICTURE
+  localparam int PIX_MAX = 2097152;
+  localparam int SIDE_MAX = 131072;
+  localparam int OUT_MAX = 524288;
+`else
+  localparam int PIX_MAX = 163840;
   localparam int SIDE_MAX = 16384;
-  localparam int OUT_MAX = 32768;
+  localparam int OUT_MAX = 40960;
+`endif
   localparam int ERROR_LIMIT = 20;
   localparam int STALL_LIMIT = 40000;
   localparam int AXI_LATENCY = 8;
@@ -164,6 +170,12 @@ module car_top_tb;
   logic [43:0] out2_mem [OUT_MAX];
   logic [43:0] out3_mem [OUT_MAX];
   logic [31:0] sizes [9];
+  logic [43:0] mid_setup_mem [SETUP_MAX];
+  logic [43:0] mid_out0_mem [OUT_MAX];
+  logic [43:0] mid_out1_mem [OUT_MAX];
+  logic [43:0] mid_out2_mem [OUT_MAX];
+  logic [43:0] mid_out3_mem [OUT_MAX];
+  logic [31:0] mid_sizes [5];
   int setup_count = 0;
   int pix_count = 0;
   int side_count = 0;
@@ -301,6 +313,51 @@ module car_top_tb;
     endcase
   endfunction
 
+  function automatic logic [43:0] mid_expected_beat(input int stripe, input int index);
+    case (stripe)
+      0: return mid_out0_mem[index];
+      1: return mid_out1_mem[index];
+      2: return mid_out2_mem[index];
+      default: return mid_out3_mem[index];
+    endcase
+  endfunction
+
+  // Writes of a second weight set and the output it gives
+  task automatic load_midpicture(input string phase);
+    string dir;
+    int last;
+    dir = {case_root, "/", test_name, "/", phase, "/"};
+    for (int i = 0; i < 5; i++)
+      mid_sizes[i] = '1;
+    $readmemh({dir, "midsizes.hex"}, mid_sizes);
+    check_loaded(mid_sizes[4] !== '1, {dir, "midsizes.hex"});
+    if (error_count > 0)
+      finish_run();
+    if (mid_sizes[0] > SETUP_MAX || mid_sizes[1] != out_count[0] || mid_sizes[2] != out_count[1] ||
+        mid_sizes[3] != out_count[2] || mid_sizes[4] != out_count[3]) begin
+      fail($sformatf("case %s: midpicture files do not match the phase", dir));
+      finish_run();
+    end
+    last = (mid_sizes[0] > 0) ? mid_sizes[0] - 1 : 0;
+    mid_setup_mem[last] = '1;
+    $readmemh({dir, "midsetup.hex"}, mid_setup_mem);
+    check_loaded(mid_setup_mem[last] !== '1, {dir, "midsetup.hex"});
+    mid_out0_mem[out_count[0] - 1] = '1;
+    $readmemh({dir, "midout0.hex"}, mid_out0_mem);
+    check_loaded(mid_out0_mem[out_count[0] - 1] !== '1, {dir, "midout0.hex"});
+    mid_out1_mem[out_count[1] - 1] = '1;
+    $readmemh({dir, "midout1.hex"}, mid_out1_mem);
+    check_loaded(mid_out1_mem[out_count[1] - 1] !== '1, {dir, "midout1.hex"});
+    mid_out2_mem[out_count[2] - 1] = '1;
+    $readmemh({dir, "midout2.hex"}, mid_out2_mem);
+    check_loaded(mid_out2_mem[out_count[2] - 1] !== '1, {dir, "midout2.hex"});
+    mid_out3_mem[out_count[3] - 1] = '1;
+    $readmemh({dir, "midout3.hex"}, mid_out3_mem);
+    check_loaded(mid_out3_mem[out_count[3] - 1] !== '1, {dir, "midout3.hex"});
+    if (error_count > 0)
+      finish_run();
+  endtask
+
   task automatic load_phase(input string phase);
     string dir;
     int last;
@@ -366,8 +423,12 @@ module car_top_tb;
   bit pix_fire = 1'b0;
   int pix_sent = 0;
   int pix_gap_percent = 0;
+  int pix_taken_cycle [PIX_MAX];
 
-  always @(negedge clk) begin
+  // Directed sequences drive the pixel and side pins themselves
+  bit pins_direct = 1'b0;
+
+  always @(negedge clk) if (!pins_direct) begin
     if (pix_restart) begin
       pix_restart = 1'b0;
       pix_sent = 0;
@@ -375,6 +436,7 @@ module car_top_tb;
       pix_in_valid = 1'b0;
     end
     if (pix_fire) begin
+      pix_taken_cycle[pix_sent] = cycle;
       pix_sent++;
       pix_in_valid = 1'b0;
     end
@@ -397,7 +459,7 @@ module car_top_tb;
   int side_wait = 0;
   bit side_same = 1'b0;
 
-  always @(negedge clk) begin
+  always @(negedge clk) if (!pins_direct) begin
     if (side_restart) begin
       side_restart = 1'b0;
       side_sent = 0;
@@ -430,6 +492,9 @@ module car_top_tb;
   int out_total = 0;
   int first_out_cycle = -1;
   int last_out_cycle = -1;
+  bit score_later = 1'b0;
+  logic [41:0] kept_beat [4][OUT_MAX];
+  int kept_cycle [4][OUT_MAX];
 
   function automatic string pixel_list(input logic [39:0] data);
     return $sformatf("%0d %0d %0d %0d", data[9:0], data[19:10], data[29:20], data[39:30]);
@@ -448,10 +513,14 @@ module car_top_tb;
     stripe = pix_out_stripe;
     index = out_index[stripe];
     seen = {pix_out_sof, pix_out_eol, pix_out_data};
+    if (score_later && index < OUT_MAX) begin
+      kept_beat[stripe][index] = seen;
+      kept_cycle[stripe][index] = cycle + 1;
+    end
     if (index >= out_count[stripe]) begin
       fail($sformatf("stripe %0d: extra output beat %0d (sof %b eol %b data %h), %0d expected",
                      stripe, index, seen[41], seen[40], seen[39:0], out_count[stripe]));
-    end else begin
+    end else if (!score_later) begin
       expected = 42'(expected_beat(stripe, index));
       if (seen !== expected) begin
         fail($sformatf("stripe %0d beat %0d (line %0d, beat %0d of the line): expected sof %b eol %b pixels %s, seen sof %b eol %b pixels %s",
@@ -1119,6 +1188,134 @@ module car_top_tb;
     return height;
   endfunction
 
+  // Weights rewritten while a picture streams. Output lines that left before
+  // the first write must match the old set, lines whose input line started
+  // after the last write response the new one. Lines in between may be
+  // either or mixed, and only their flags are checked.
+  localparam int LINES_MAX = 4096;
+  int line_taken_cycle [4][LINES_MAX];
+
+  task automatic run_weights_midpicture();
+    int write_begin;
+    int write_end;
+    int input_line [4];
+    bit line_first [4];
+    int stripe;
+    int lines;
+    int index;
+    int old_lines;
+    int new_lines;
+    int window_lines;
+    int window_pixels;
+    int window_old;
+    int window_new;
+    logic [41:0] expected;
+    logic [41:0] replaced;
+    logic [41:0] seen;
+
+    load_phase("a");
+    load_midpicture("a");
+    score_later = 1'b1;
+    clear_scoreboard();
+    start_traffic();
+    run_setup(1'b1);
+
+    wait_outputs(3 * 4 * OUT_BEATS);
+    write_begin = cycle;
+    for (int i = 0; i < mid_sizes[0]; i++)
+      write_reg(mid_setup_mem[i][43:32], mid_setup_mem[i][31:0]);
+    write_end = cycle;
+    $display("%0d weight writes from cycle %0d to %0d, output beats %0d/%0d/%0d/%0d, input beats %0d",
+             mid_sizes[0], write_begin, write_end, out_index[0], out_index[1], out_index[2], out_index[3], pix_sent);
+    wait_phase_done("weights_midpicture");
+    score_later = 1'b0;
+
+    // edge at which each input line of each stripe started
+    for (int s = 0; s < 4; s++) begin
+      input_line[s] = 0;
+      line_first[s] = 1'b1;
+    end
+    for (int i = 0; i < pix_count; i++) begin
+      stripe = pix_mem[i][41:40];
+      if (line_first[stripe] && input_line[stripe] < LINES_MAX)
+        line_taken_cycle[stripe][input_line[stripe]] = pix_taken_cycle[i];
+      line_first[stripe] = pix_mem[i][42];
+      if (pix_mem[i][42])
+        input_line[stripe]++;
+    end
+
+    old_lines = 0;
+    new_lines = 0;
+    window_lines = 0;
+    window_pixels = 0;
+    window_old = 0;
+    window_new = 0;
+    for (int s = 0; s < 4; s++) begin
+      int stripe_old;
+      int stripe_new;
+      stripe_old = 0;
+      stripe_new = 0;
+      lines = out_count[s] / OUT_BEATS;
+      for (int y = 0; y < lines; y++) begin
+        bit is_old;
+        bit is_new;
+        is_old = kept_cycle[s][(y + 1) * OUT_BEATS - 1] < write_begin;
+        is_new = line_taken_cycle[s][y] > write_end;
+        if (is_old)
+          stripe_old++;
+        else if (is_new)
+          stripe_new++;
+        else
+          window_lines++;
+        for (int b = 0; b < OUT_BEATS; b++) begin
+          index = y * OUT_BEATS + b;
+          expected = 42'(expected_beat(s, index));
+          replaced = 42'(mid_expected_beat(s, index));
+          seen = kept_beat[s][index];
+          if (is_old || is_new) begin
+            if (seen !== (is_old ? expected : replaced))
+              fail($sformatf("stripe %0d line %0d beat %0d (%s weights): expected sof %b eol %b pixels %s, seen sof %b eol %b pixels %s",
+                             s, y, b, is_old ? "old" : "new",
+                             (is_old ? expected[41] : replaced[41]), (is_old ? expected[40] : replaced[40]),
+                             pixel_list(is_old ? expected[39:0] : replaced[39:0]),
+                             seen[41], seen[40], pixel_list(seen[39:0])));
+          end else begin
+            if (seen[41:40] !== expected[41:40])
+              fail($sformatf("stripe %0d line %0d beat %0d: sof %b eol %b, expected %b %b", s, y, b,
+                             seen[41], seen[40], expected[41], expected[40]));
+            for (int k = 0; k < 4; k++) begin
+              window_pixels++;
+              if (seen[10*k +: 10] === expected[10*k +: 10])
+                window_old++;
+              if (seen[10*k +: 10] === replaced[10*k +: 10])
+                window_new++;
+            end
+          end
+        end
+        if (too_many_errors())
+          finish_run();
+      end
+      if (stripe_old == 0 || stripe_new == 0)
+        fail($sformatf("stripe %0d has %0d lines with the old weights and %0d with the new, expected some of each",
+                       s, stripe_old, stripe_new));
+      old_lines += stripe_old;
+      new_lines += stripe_new;
+    end
+    $display("weights_midpicture: %0d lines old, %0d new, %0d in the window with %0d pixels (%0d equal to the old output, %0d to the new)",
+             old_lines, new_lines, window_lines, window_pixels, window_old, window_new);
+    check_status("weights_midpicture");
+  endtask
+
+  task automatic run_full_picture();
+    int begin_cycle;
+    load_phase("a");
+    begin_cycle = cycle;
+    run_phase("a", 1'b1);
+    $display("full picture: %0d output beats in %0d cycles from the first output to the last, %0.4f pixels a cycle, %0d cycles in all",
+             out_total, last_out_cycle - first_out_cycle + 1, 4.0 * out_total / (last_out_cycle - first_out_cycle + 1),
+             cycle - begin_cycle);
+  endtask
+
   // Register checks
 
   function automatic logic [31:0] tile_reset_value(input int n);
@@ -1179,6 +1376,50 @@ module car_top_tb;
     end while (!status[bit_index] && tries < 40);
     if (!status[bit_index])
       fail($sformatf("%s: STATUS bit %0d never set (STATUS %h)", what, bit_index, status));
+  endtask
+
+  // A read offered to an idle slave and a beat or record placed at a given
+  // clk edge after the edge that takes the read address
+  task automatic read_against_event(input logic [11:0] addr, input int offset, input bit record_event,
+                                    input logic [63:0] payload, output logic [31:0] data);
+    int address_edge;
+    int ar_when;
+    int r_when;
+    logic [1:0] resp;
+
+    axi_acquire();
+    if (axi_arready !== 1'b1 || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+      fail("slave not idle before a timed read");
+    address_edge = cycle + 1;
+    pins_direct = 1'b1;
+    fork
+      begin
+        axi_ar(addr, ar_when);
+        axi_r(data, resp, r_when, 200);
+      end
+      begin
+        while (cycle < address_edge + offset - 1)
+          clk_tick();
+        if (record_event) begin
+          side_data = payload;
+          side_valid = 1'b1;
+          if (side_ready !== 1'b1)
+            fail("side_ready low where a timed record was to be taken");
+        end else begin
+          {pix_in_sof, pix_in_eol, pix_in_stripe, pix_in_data} = payload[43:0];
+          pix_in_valid = 1'b1;
+          if (pix_in_ready !== 1'b1)
+            fail("pix_in_ready low where a timed beat was to be taken");
+        end
+        clk_tick();
+        side_valid = 1'b0;
+        pix_in_valid = 1'b0;
+      end
+    join
+    pins_direct = 1'b0;
+    axi_release();
+    if (resp !== OKAY)
+      fail($sformatf("timed read of %h answered %b", addr, resp));
   endtask
 
   // The slave holds one write and one read. Further addresses must wait
@@ -1421,6 +1662,27 @@ module car_top_tb;
     expect_reg(ADDR_STATUS, 32'h0, 32'h3, "STATUS after clearing REC_DROP");
     expect_reg(ADDR_DROPPED, 32'd1, 32'hFFFF, "DROPPED after clearing REC_DROP");
 
+    // A read samples three edges after a record taken one edge after its
+    // address, and two edges too early for one taken two edges after.
+    read_against_event(ADDR_DROPPED, 1, 1'b1, side_mem[0], data);
+    if (data[15:0] !== 16'd2)
+      fail($sformatf("DROPPED reads %0d with a dropped record taken 1 edge after the read address, expected 2", data[15:0]));
+    read_against_event(ADDR_DROPPED, 2, 1'b1, side_mem[0], data);
+    if (data[15:0] !== 16'd2)
+      fail($sformatf("DROPPED reads %0d with a dropped record taken 2 edges after the read address, expected 2", data[15:0]));
+    expect_reg(ADDR_DROPPED, 32'd3, 32'hFFFF, "DROPPED after the timed records");
+    write_reg(ADDR_STATUS, 32'h1);
+    read_against_event(ADDR_STATUS, 1, 1'b1, side_mem[0], data);
+    if (data[0] !== 1'b1)
+      fail("STATUS.REC_DROP clear with a dropped record taken 1 edge after the read address");
+    write_reg(ADDR_STATUS, 32'h1);
+    read_against_event(ADDR_STATUS, 2, 1'b1, side_mem[0], data);
+    if (data[0] !== 1'b0)
+      fail("STATUS.REC_DROP set with a dropped record taken 2 edges after the read address");
+    expect_reg(ADDR_STATUS, 32'h1, 32'h1, "STATUS.REC_DROP after the timed records");
+    write_reg(ADDR_STATUS, 32'h1);
+    expect_reg(ADDR_DROPPED, 32'd5, 32'hFFFF, "DROPPED after five dropped records");
+
     // DROPPED saturates
     side_same = 1'b1;
     side_count = 65536;
@@ -1430,8 +1692,8 @@ module car_top_tb;
       wait_cycles(256);
     $display("65536 dropped records took %0d cycles", cycle - begin_cycle);
     wait_cycles(64);
-    expect_reg(ADDR_DROPPED, 32'd65535, 32'hFFFF, "DROPPED after 65537 dropped records");
-    expect_reg(ADDR_STATUS, 32'h1, 32'h3, "STATUS after 65537 dropped records");
+    expect_reg(ADDR_DROPPED, 32'd65535, 32'hFFFF, "DROPPED after 65541 dropped records");
+    expect_reg(ADDR_STATUS, 32'h1, 32'h3, "STATUS after 65541 dropped records");
     write_reg(ADDR_STATUS, 32'h1);
     side_same = 1'b0;
     side_run = 1'b0;
@@ -1453,6 +1715,18 @@ module car_top_tb;
     $display("TILE_ERR after the framing error: %b", status[7:4]);
     pix_run = 1'b0;
     wait_cycles(4);
+
+    // The same for a framing error, two edges after the beat. These beats
+    // carry sof inside the line, which breaks the framing again.
+    read_against_event(ADDR_STATUS, 2, 1'b0, {20'h0, 1'b1, 1'b0, 2'd0, 40'h0_8020_0802}, data);
+    if (data[1] !== 1'b1)
+      fail("STATUS.FRAME_ERR clear with a bad beat taken 2 edges after the read address");
+    write_reg(ADDR_STATUS, 32'h2);
+    read_against_event(ADDR_STATUS, 3, 1'b0, {20'h0, 1'b1, 1'b0, 2'd0, 40'h0_8020_0802}, data);
+    if (data[1] !== 1'b0)
+      fail("STATUS.FRAME_ERR set with a bad beat taken 3 edges after the read address");
+    expect_reg(ADDR_STATUS, 32'h2, 32'h2, "STATUS.FRAME_ERR after the timed beats");
+    write_reg(ADDR_STATUS, 32'h2);
 
     // A read whose address is taken as rst_n falls is still in the slave
     // when the reset reaches it, and must be answered SLVERR.
@@ -1498,6 +1772,8 @@ module car_top_tb;
       "backpressure": run_backpressure();
       "stall_map": run_stall_map();
       "tall", "two_pictures", "bad_records", "full_range", "slot_reuse": run_plain();
+      "weights_midpicture": run_weights_midpicture();
+      "full_picture": run_full_picture();
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
       "registers": run_registers();

@@ -36,6 +36,22 @@ module xcheck_tb;
                              dut.u_tile3.pix_out_sof, dut.u_tile3.pix_out_eol,
                              dut.u_tile3.map_req_valid, dut.u_tile3.map_rsp_valid, dut.u_tile3.cfg_valid};
 
+  // Map response data of every tile changes only with a response
+  logic [3:0]        map_rsp_valid;
+  logic [3:0][127:0] map_rsp_data;
+  logic [3:0][127:0] map_rsp_held;
+  int reset_edges = 0;
+
+  assign map_rsp_valid = {dut.u_tile3.map_rsp_valid, dut.u_tile2.map_rsp_valid,
+                          dut.u_tile1.map_rsp_valid, dut.u_tile0.map_rsp_valid};
+  assign map_rsp_data = {dut.u_tile3.map_rsp_data, dut.u_tile2.map_rsp_data,
+                         dut.u_tile1.map_rsp_data, dut.u_tile0.map_rsp_data};
+
+  // The third edge with rst_n low is the one at which the top enters reset,
+  // and a word in flight may still reach a tile's port there.
+  always @(posedge clk)
+    reset_edges = (rst_n === 1'b0) ? reset_edges + 1 : 0;
+
   function automatic void unknown(input string what);
     unknown_count++;
     fail($sformatf("%s is unknown", what));
@@ -60,7 +76,11 @@ module xcheck_tb;
         if ($isunknown(tile_controls[t]))
           unknown($sformatf("a control pin of u_tile%0d (stat_error, stat_row_done, pix_in valid/ready, pix_out valid/ready/sof/eol, map_req_valid, map_rsp_valid, cfg_valid: %b)",
                             t, tile_controls[t]));
+      for (int t = 0; t < 4; t++)
+        if (reset_edges != 3 && map_rsp_valid[t] !== 1'b1 && map_rsp_data[t] !== map_rsp_held[t])
+          fail($sformatf("map_rsp_data of u_tile%0d changed without map_rsp_valid", t));
     end
+    map_rsp_held = map_rsp_data;
     if (pix_out_valid === 1'b1 && pix_out_ready)
       out_beats++;
   end
@@ -107,8 +127,13 @@ module xcheck_tb;
     wait_cycles(run_cycles / 2);
     check_status("mid-traffic");
 
-    // a core reset in mid-traffic, then a fresh setup
-    axi_tick();
+    // A core reset in mid-traffic, then a fresh setup. The reset takes effect
+    // while the word of a map read of tile 1 waits in the crossbar's return
+    // register, and that word must not reach the tile's port.
+    do
+      clk_tick();
+    while (dut.u_tile1.map_req_valid !== 1'b1);
+    wait_cycles(2);
     rst_n = 1'b0;
     wait_cycles(20);
     axi_tick();
