@@ -257,8 +257,27 @@ signoff:
 	bash $(PROJECT_DIR)/scripts/signoff_all.sh
 
 # hand-off views of both levels
-HANDOFF := $(BUILD)/handoff
+# The tile's views are written again from its final database, and the
+# hand-off fails if they differ from the ones that the top was built with.
+HANDOFF      := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+RUN          ?= $(shell date -u +%Y%m%d)-$(shell git -C $(PROJECT_DIR) rev-parse --short HEAD)
+handoff_tile_view = $(TILE_FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl \
+                    RUN_LOG_NAME_STEM=handoff_views_$(1) CORNER=$(2) CORNERS= VIEW_SOURCE=6_final \
+                    VIEW_SDC=$(TILE_VIEW_SDC) VIEW_LIBRARY=car_tile_$(1) VIEW_LIB=$(HANDOFF_WORK)/car_tile_views/car_tile_$(1).lib \
+                    VIEW_LEF=$(3) VIEW_CORNER=$(1) VIEW_INSERTION=$(HANDOFF_WORK)/car_tile_views/insertion_$(1).txt \
+                    > $(HANDOFF_WORK)/views_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/views_$(1).log; exit 1; }
 
-handoff: views-top
-	PROJECT_DIR=$(PROJECT_DIR) HANDOFF=$(HANDOFF) TILE=$(TILE) TILE_RESULTS=$(TILE_RESULTS) \
-	  TOP=$(TOP) TOP_RESULTS=$(TOP_RESULTS) bash $(PROJECT_DIR)/scripts/handoff.sh
+handoff: views-top flat-timing map-latency-timing
+	test -f $(TILE_RESULTS)/6_final.odb || { echo "no routed tile at $(TILE_RESULTS)/6_final.odb"; exit 1; }
+	test -f $(TILE_VIEW_SDC) || { echo "no tile view SDC at $(TILE_VIEW_SDC)"; exit 1; }
+	rm -rf $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_WORK)/car_tile_views
+	$(call handoff_tile_view,ss,WC,$(HANDOFF_WORK)/car_tile_views/car_tile.lef)
+	$(call handoff_tile_view,tt,TC,)
+	$(call handoff_tile_view,ff,BC,)
+	python3 $(PROJECT_DIR)/scripts/check_flow_log.py $(TILE_FLOW)/logs/asap7/car_tile/base/handoff_views_*.log
+	PROJECT_DIR=$(PROJECT_DIR) HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) RUN=$(RUN) \
+	  TILE=$(TILE) TILE_RESULTS=$(TILE_RESULTS) TOP=$(TOP) TOP_RESULTS=$(TOP_RESULTS) \
+	  SIGNOFF=$(BUILD)/signoff FLAT_OUT=$(FLAT_OUT) ROUTER="$(strip $(call pnr_script,,))" \
+	  TIMER="sta -no_init -no_splash -exit" bash $(PROJECT_DIR)/scripts/handoff.sh

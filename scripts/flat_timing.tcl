@@ -1,7 +1,8 @@
-# Flat timing of car_top and its tiles in both modes at the slow and fast corners
+# Flat timing of car_top and its tiles in one mode at the slow and fast corners
 
 source [file join [file dirname [info script]] flat_timing_load.tcl]
 set out $::env(FLAT_OUT)
+set mode $::env(FLAT_MODE)
 file mkdir $out
 
 # Worst slack of one side in one corner, in ps
@@ -19,31 +20,30 @@ proc side_figures {delay corner args} {
 # test pins, which fan out to most of the tile, stay out.
 set tile_ports [get_pins -quiet {u_tile*/pix_* u_tile*/map_* u_tile*/cfg_* u_tile*/stat_*}]
 
-set failures {}
-set summary [open $out/summary.txt w]
-puts $summary [format "%-6s %-5s %12s %12s %12s %12s %12s" mode corner setup_wns_ps setup_tns_ps hold_wns_ps port_setup_ps port_hold_ps]
-foreach mode {func shift} {
-  read_mode $mode
-  foreach corner {slow fast} {
-    report_checks -path_delay max -scene $corner -group_path_count 20 -fields {slew cap fanout} -digits 1 \
-      > $out/${mode}_${corner}_setup.rpt
-    report_checks -path_delay min -scene $corner -group_path_count 20 -fields {slew cap fanout} -digits 1 \
-      > $out/${mode}_${corner}_hold.rpt
-    report_checks -path_delay min_max -scene $corner -through $tile_ports -group_path_count 10 \
-      -digits 1 > $out/${mode}_${corner}_tile_ports.rpt
+# Each mode runs in a session of its own, because a second SDC read into the
+# same session adds to the first one's constraints instead of replacing them.
+read_mode $mode
 
-    set setup [side_figures max $corner]
-    set hold [side_figures min $corner]
-    set port_setup [side_figures max $corner -through $tile_ports]
-    set port_hold [side_figures min $corner -through $tile_ports]
-    with_output_to_variable tns_text { report_tns -max -digits 1 }
-    regexp {([-0-9.]+)\s*$} [string trim $tns_text] -> tns
-    puts $summary [format "%-6s %-5s %12s %12s %12s %12s %12s" $mode $corner $setup $tns $hold $port_setup $port_hold]
-    foreach {name value} [list setup $setup hold $hold port_setup $port_setup port_hold $port_hold] {
-      if {$value eq "none" || $value < 0} { lappend failures "$mode $corner $name $value" }
-    }
+set failures {}
+set summary [open $out/summary_$mode.txt w]
+foreach corner {slow fast} {
+  report_checks -path_delay max -scene $corner -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+    > $out/${mode}_${corner}_setup.rpt
+  report_checks -path_delay min -scene $corner -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+    > $out/${mode}_${corner}_hold.rpt
+  report_checks -path_delay min_max -scene $corner -through $tile_ports -group_path_count 10 \
+    -digits 1 > $out/${mode}_${corner}_tile_ports.rpt
+
+  set setup [side_figures max $corner]
+  set hold [side_figures min $corner]
+  set port_setup [side_figures max $corner -through $tile_ports]
+  set port_hold [side_figures min $corner -through $tile_ports]
+  with_output_to_variable tns_text { report_tns -max -digits 1 }
+  regexp {([-0-9.]+)\s*$} [string trim $tns_text] -> tns
+  puts $summary [format "%-6s %-5s %12s %12s %12s %12s %12s" $mode $corner $setup $tns $hold $port_setup $port_hold]
+  foreach {name value} [list setup $setup hold $hold port_setup $port_setup port_hold $port_hold] {
+    if {$value eq "none" || $value < 0} { lappend failures "$mode $corner $name $value" }
   }
 }
-puts $summary "setup TNS covers both corners"
 close $summary
 if {[llength $failures]} { error "flat timing fails: [join $failures {, }]" }

@@ -32,14 +32,27 @@ read_verilog $::env(TOP_NETLIST_FINAL)
 link_design -hier car_top
 
 # Parasitics of one level for one corner. Sign-off's extraction is used where
-# it names the corner (ss or ff) and is newer than the level's own layout,
-# else the flow's single file.
+# it names the corner (ss or ff) and sign-off read the same DEF as the level's
+# final one, else the flow's single file. Dates can't decide this, because a
+# rebuild that gives the same layout leaves sign-off's files older.
+proc layout_text {path} {
+  set file [open $path]
+  set text [regsub -all -line {^#.*\n} [read $file] ""]
+  close $file
+  return $text
+}
+
 proc level_spef {folder fallback corner} {
+  set signoff_def [file join [file dirname $folder] layout final.def]
+  set final_def [file join [file dirname $fallback] 6_final.def]
+  if {![file exists $signoff_def] || ![file exists $final_def]
+      || [layout_text $signoff_def] ne [layout_text $final_def]} {
+    return $fallback
+  }
   set pattern [dict get {slow {*[sS][sS]*.spef *slow*.spef *WC*.spef} fast {*[fF][fF]*.spef *fast*.spef *BC*.spef}} $corner]
   foreach name $pattern {
-    foreach found [glob -nocomplain -directory $folder $name] {
-      if {![file exists $fallback] || [file mtime $found] >= [file mtime $fallback]} { return $found }
-    }
+    set found [glob -nocomplain -directory $folder $name]
+    if {[llength $found]} { return [lindex $found 0] }
   }
   return $fallback
 }

@@ -139,7 +139,7 @@ power-sources-top: $(TOP_RESULTS)/6_final.def $(PROJECT_DIR)/scripts/top_power_s
 # Flat timing reads both levels' final netlists and parasitics. Sign-off's own
 # extraction is taken where a whole run has left it, else the flows' SPEF.
 TILE_RESULTS_DIR ?= $(BUILD)/car_tile/flow/results/asap7/car_tile/base
-FLAT_OUT     := $(BUILD)/handoff/flat
+FLAT_OUT     := $(BUILD)/flat
 FLAT_ENV      = FLAT_OUT=$(FLAT_OUT) PROJECT_DIR=$(PROJECT_DIR) \
                 TOP_NETLIST_FINAL=$(TOP_RESULTS)/6_final.v TILE_NETLIST_FINAL=$(TILE_RESULTS_DIR)/6_final.v \
                 TOP_PARASITICS=$(BUILD)/signoff/car_top/parasitics TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
@@ -148,12 +148,21 @@ FLAT_ENV      = FLAT_OUT=$(FLAT_OUT) PROJECT_DIR=$(PROJECT_DIR) \
 # Both targets time the databases as they stand and rebuild neither level.
 FLAT_INPUTS  := $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TILE_RESULTS_DIR)/6_final.v $(TILE_RESULTS_DIR)/6_final.spef
 
-flat-timing: $(PROJECT_DIR)/scripts/flat_timing.tcl
+# One session a mode, and both modes run before a failure stops the target.
+flat-timing: $(PROJECT_DIR)/scripts/flat_timing.tcl $(PROJECT_DIR)/scripts/flat_timing_load.tcl
 	for file in $(FLAT_INPUTS); do test -f $$file || { echo "flat timing: no $$file"; exit 1; }; done
 	mkdir -p $(FLAT_OUT)
-	$(call pnr_script,$(PROJECT_DIR)/scripts/flat_timing.tcl,$(FLAT_ENV)) > $(FLAT_OUT)/flat_timing.log 2>&1 \
-	  || { tail -20 $(FLAT_OUT)/flat_timing.log; exit 1; }
-	cat $(FLAT_OUT)/summary.txt
+	rm -f $(FLAT_OUT)/summary*.txt $(FLAT_OUT)/func_*.rpt $(FLAT_OUT)/shift_*.rpt
+	status=0; \
+	for mode in func shift; do \
+	  $(call pnr_script,$(PROJECT_DIR)/scripts/flat_timing.tcl,$(FLAT_ENV) FLAT_MODE=$$mode) \
+	    > $(FLAT_OUT)/flat_timing_$$mode.log 2>&1 || { tail -20 $(FLAT_OUT)/flat_timing_$$mode.log; status=1; }; \
+	done; \
+	{ printf '%-6s %-5s %12s %12s %12s %12s %12s\n' mode corner setup_wns_ps setup_tns_ps hold_wns_ps port_setup_ps port_hold_ps; \
+	  cat $(FLAT_OUT)/summary_func.txt $(FLAT_OUT)/summary_shift.txt; \
+	  echo "setup TNS covers both corners"; } > $(FLAT_OUT)/summary.txt || status=1; \
+	cat $(FLAT_OUT)/summary.txt; \
+	exit $$status
 
 map-latency-timing: $(PROJECT_DIR)/scripts/flat_timing_load.tcl $(PROJECT_DIR)/scripts/map_latency_timing.tcl
 	for file in $(FLAT_INPUTS); do test -f $$file || { echo "map latency timing: no $$file"; exit 1; }; done
@@ -194,7 +203,10 @@ $(TOP_VIEW_SDC): $(TOP_SDC)
 
 views-top: $(TOP_VIEW_SDC) $(PROJECT_DIR)/flow/scripts/write_views.tcl
 	test -f $(TOP_RESULTS)/6_final.odb || { echo "no routed top at $(TOP_RESULTS)/6_final.odb"; exit 1; }
+	! grep -n set_driving_cell $(TOP_VIEW_SDC)
+	rm -f $(TOP_VIEWS)/car_top.lef $(TOP_VIEWS)/car_top_*.lib
 	$(call top_view_corner,ss,WC,$(TOP_VIEWS)/car_top.lef)
 	$(call top_view_corner,tt,TC,)
 	$(call top_view_corner,ff,BC,)
+	python3 $(PROJECT_DIR)/scripts/check_flow_log.py $(TOP)/views_*.log
 	ls -l $(TOP_VIEWS)
