@@ -253,8 +253,10 @@ sim-scan-top: $(TOP_RESULTS)/6_final.gds
 ci:
 	bash $(PROJECT_DIR)/scripts/ci.sh
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the
+# release bars.
 signoff:
-	bash $(PROJECT_DIR)/scripts/signoff_all.sh
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash $(PROJECT_DIR)/scripts/signoff_all.sh
 
 # hand-off views of both levels
 # The tile's views are written again from its final database, and the

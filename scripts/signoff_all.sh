@@ -32,11 +32,15 @@ step tile-gds make ci-tile
 step top-gds make gds-top
 
 # the sign-off command, tile first, since the top's levels check reads its run
-step signoff-tile signoff run signoff/car_tile.toml -j 8
-step signoff-top signoff run signoff/car_top.toml -j 8
+# SIGNOFF_FLAGS can add --record or --release. The thread count stays fixed,
+# because runs repeat exactly only at one count.
+flags=${SIGNOFF_FLAGS:-}
+step signoff-tile signoff run signoff/car_tile.toml -j 8 $flags
+step signoff-top signoff run signoff/car_top.toml -j 8 $flags
 
 # the project's own checks
 step xcheck make sim-xcheck
+step full-picture make sim-full-picture
 step map-latency-simulation make sim-map-latency
 step scan-shift-tile make sim-scan-tile
 step scan-shift-top make sim-scan-top
