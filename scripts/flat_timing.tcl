@@ -46,4 +46,19 @@ foreach corner {slow fast} {
   }
 }
 close $summary
+
+# Paths between clk and axi_clk. Their slack is what the SoC may spend on
+# skew between the two clock pins.
+set crossing [open $out/crossing_$mode.txt w]
+foreach corner {slow fast} {
+  foreach {from to} {clk axi_clk axi_clk clk} {
+    set setup [side_figures max $corner -from [get_clocks $from] -to [get_clocks $to]]
+    set hold [side_figures min $corner -from [get_clocks $from] -to [get_clocks $to]]
+    puts $crossing [format "%-6s %-5s %-8s %-8s setup %8s hold %8s" $mode $corner $from $to $setup $hold]
+    foreach {name value} [list setup $setup hold $hold] {
+      if {$value eq "none" || $value < 0} { lappend failures "$mode $corner $from to $to $name $value" }
+    }
+  }
+}
+close $crossing
 if {[llength $failures]} { error "flat timing fails: [join $failures {, }]" }
