@@ -2,14 +2,40 @@
 Anoa-CAR integration notes
 ===========================
 
-For the SoC, ``car_top`` is one hard block, a square of about 300 um a side
-(planned) with the four filter tiles inside it. Pixels come in on its west
-edge from the frame fetch and leave on its east edge to the display scaler's
-line store. Side records from the decoder's metadata writer and the AXI4-Lite
-port enter on the north edge, and clocks, resets and test pins on the south
-edge. The ports, registers and handshake rules are specified in `Anoa-CAR
-interface <interface.rst>`_, and the sizes and timing behind them in
-`Anoa-CAR design plan <plan.rst>`_.
+For the SoC, ``car_top`` is one hard block, a square of 318.87 um a side
+(101,678 um2) with the four filter tiles inside it. Pixels come in on its
+west edge from the frame fetch and leave on its east edge to the display
+scaler's line store. Side records from the decoder's metadata writer and the
+AXI4-Lite port enter on the north edge, and clocks, resets and test pins on
+the south edge. The ports, registers and handshake rules are specified in
+`Anoa-CAR interface <interface.rst>`_, and the sizes and timing behind them
+in `Anoa-CAR design plan <plan.rst>`_. Figures below come from the sign-off
+build named in the README's results table, and the views that carry them
+are listed under *Hand-off views*.
+
+Outline and pins
+================
+
+Signals use M4 and M5 at the die edge, and the top routes on M1 to M7. M8
+and M9 carry power only. All pins sit on the die boundary.
+
+=============================  ======  =====  ================================
+Pins                           Edge    Layer  Span (um from the south or west)
+=============================  ======  =====  ================================
+``pix_in_*`` (46)              west    M4     155.9 to 160.2
+``pix_out_*`` (46)             east    M4     155.9 to 160.2
+``side_*`` (66)                north   M5     103.7 to 158.4
+``axi_*`` (106)                north   M5     160.5 to 215.1
+``clk``, ``axi_clk``           south   M5     159.4 and 161.4
+``rst_n``, ``axi_rst_n``       south   M5     156.6 and 147.7
+``scan_en``, ``test_mode``     south   M5     157.4 and 132.2
+``scan_in[19:0]``              south   M5     103.7 to 158.4
+``scan_out[19:0]``             south   M5     162.6 to 215.1
+=============================  ======  =====  ================================
+
+The pixel pins lie in the 10 um channel between the north and south tiles,
+so the frame fetch and the line store connect at the middle of the west and
+east edges. The exact positions are in the abstract.
 
 Clocks
 ======
@@ -23,11 +49,28 @@ Pin          Functional      Scan shift    Source
 ===========  ==============  ============  ===================================
 
 The block times every path between ``clk`` and ``axi_clk`` as synchronous,
-so the two must arrive at its pins in phase. The SoC's clock tree has to
-balance them to the pins, and the block keeps no margin for skew between
-them beyond the uncertainty given in the plan. Both clocks must run whenever
-a reset is asserted or released, because every reset inside the block acts
-on a clock edge.
+so the two must reach its pins in phase. The paths between them keep 42.9 ps
+of hold slack at the fast corner (``clk`` to ``axi_clk``, 59.7 ps the other
+way) and over 300 ps of setup slack at the slow corner, so the SoC's tree
+must deliver each rising edge of ``axi_clk`` within 40 ps of the matching
+edge of ``clk``. Both clocks must run whenever a reset is asserted or
+released, because every reset inside the block acts on a clock edge.
+
+The block's own tree delays each clock from its pin to the registers by the
+mean arrival below, which the timing models already contain. The top's tree
+feeds the four tile clock pins first and delays its own sinks by the tiles'
+insertion, so the registers of both levels see the same edge.
+
+===========  ===============  ===============  ===============================
+Clock        Mean arrival SS  Mean arrival FF  Where
+===========  ===============  ===============  ===============================
+``clk``      448.5 ps         251.4 ps         top and tile registers
+``axi_clk``  451.5 ps         260.6 ps         AXI slave and reset synchronizer
+===========  ===============  ===============  ===============================
+
+Timing was closed with 30 ps of setup and 8 ps of hold uncertainty on both
+clocks and a 5% on-chip variation derate, with every input driven by a
+``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF.
 
 Resets and test pins
 ====================
@@ -42,9 +85,47 @@ An AXI reset alone drops any response that the slave owes. The SoC should
 reset the interconnect's side of the port together with ``axi_rst_n``, so
 that no master waits for such a response.
 
-``scan_en`` and ``test_mode`` are static. Both are 0 in functional mode and 1
-in scan shift. ``scan_in`` and ``scan_out`` carry the 20 chains listed in
-the plan.
+Reset and restart
+-----------------
+
+At power-up, and again after any core reset, the block comes up with
+``CTRL.ENABLE`` at 0, and both input ports are held off. The sequence is:
+
+1. Start ``clk`` and ``axi_clk`` and assert both resets for the time given
+   above.
+2. Release the resets. Software then reads ``CTRL`` until the read is
+   answered with OKAY, because the slave answers SLVERR while the core is
+   still in reset.
+3. Write ``HEIGHT``, ``NEUTRAL``, the ``LUT`` and the tile configuration
+   (weights, biases and shifts) while ``CTRL.ENABLE`` is 0.
+4. Make the frame fetch and the decoder start at the same picture, with the
+   first beat carrying ``pix_in_sof`` and the first record at block (0, 0).
+5. Set ``CTRL.ENABLE``.
+
+A core reset alone clears the configuration, so a restart always repeats
+steps 3 to 5. A framing error (``STATUS.FRAME_ERR``) is recovered by
+pulsing ``rst_n`` and then following the same steps. An AXI reset alone
+needs no restart, because the core keeps filtering with its configuration.
+
+Scan
+----
+
+``scan_en`` and ``test_mode`` are static. Both are 0 in functional mode and
+1 in scan shift, which runs at 100 MHz on both clock pins. Every functional
+flop except the four of the two reset synchronizers is on a chain, and each
+chain stays in one clock domain, so no lockup latch is needed.
+
+==========  =================  =========  ==========================  =======
+Chains      Clock              Length     Flops                       Count
+==========  =================  =========  ==========================  =======
+0 to 15     ``clk``            1,648 or   tile ``t`` holds chains     16
+                               1,649      ``4t`` to ``4t+3``
+16 to 18    ``clk``            2,958      the top's core flops        3
+19          ``axi_clk``        147        AXI slave                   1
+==========  =================  =========  ==========================  =======
+
+A full load of the longest chain takes 2,958 shift cycles, 29.6 us at
+100 MHz.
 
 Pixel input
 ===========
@@ -72,75 +153,176 @@ Side records and output
 The decoder sends one record a coding block in coding-tree order. The map
 holds two CTU rows, so the generator can run at most one CTU row ahead of
 the filter. ``side_ready`` can stay low for about one CTU row of filtering,
-which is 64 lines x 5,772 cycles = 369,408 cycles, or 0.37 ms at planned
-``COLUMNS`` 32. The records of a CTU row must arrive while the tiles filter
-the row before it, or the pixel input stalls until they do.
+which is 64 lines x 5,772 cycles = 369,408 cycles, or 0.37 ms at 31 MAC
+columns. The records of a CTU row must arrive while the tiles filter the row
+before it, or the pixel input stalls until they do.
 
 At the output the order between stripes is free, and the line store must
 sort beats by ``pix_out_stripe``. Within a stripe beats arrive in raster
 order. The throughput target assumes ``pix_out_ready`` high. Holding it low
 stalls the tiles and then the pixel input.
 
+Port budgets
+============
+
+Each top port is registered inside the block, and its budget is the part of
+the cycle that the SoC may use, counted from the mean clock arrival at the
+block's registers. The hand-off SDCs turn these into delays from the clock
+pins for each corner.
+
+=======================  ========  =========  ==========  ==========
+Ports                    Clock     Direction  Max         Min
+=======================  ========  =========  ==========  ==========
+``pix_in_*``             clk       both       350 ps      0 ps
+``pix_out_*``            clk       both       500 ps      0 ps
+``side_*``               clk       both       550 ps      0 ps
+``axi_*``                axi_clk   both       800 ps      0 ps
+``scan_*`` (functional)  clk       both       350 ps      0 ps
+``scan_*`` (shift)       both      both       500 ps      0 ps
+=======================  ========  =========  ==========  ==========
+
+The resets are asynchronous and bounded only by their delay to the first
+synchronizer stage. Every port's budget, the tile's ports included, stands
+with the skew it allows in ``doc/handoff/port_budgets.csv``, which
+``scripts/port_budgets.py`` generates from the hand-off SDCs. The tile's
+budgets are derived in the section *Tile port budgets* of `Anoa-CAR port
+budgets <budgets.rst>`_.
+
 Power
 =====
 
-The package feeds the top's M9 straps from bumps 50 um apart on each rail.
-The block's static drop limit of 3% a rail is measured from those bumps, so
-any drop in the package and the SoC's own grid comes on top of it.
+The top's grid ends in vertical M9 straps, 1.6 um wide, with one rail's
+straps 50 um apart and the other rail's halfway between. Horizontal M8
+straps, 1.6 um wide at a 12.5 um pitch, feed M7 and the tiles' M6 straps.
 
-Reset and restart
-=================
+====================================  =======================================
+Item                                  Value
+====================================  =======================================
+bumps assumed                         16 um pads, 50 um apart on each rail's
+                                      M9 straps, the two rails staggered
+static IR drop limit                  3.0% a rail in all, 2.0% for the top
+                                      and 1.0% for the tile, since the two
+                                      levels' drops add
+static IR drop measured               1.88% top, 0.32% tile
+power of the workload run             179.6 mW at the top, with each tile at
+                                      30.8 mW, SRAMs included
+SRAM power assumed                    2.5 mW a 256x128 and 1.5 mW a 256x64
+                                      macro
+====================================  =======================================
 
-At power-up, and again after any core reset, the block comes up with
-``CTRL.ENABLE`` at 0, and both input ports are held off. The sequence is:
+The drop is measured from the bumps, so any drop in the package and the
+SoC's own grid comes on top of it.
 
-1. Start ``clk`` and ``axi_clk`` and assert both resets for the time given
-   above.
-2. Release the resets. Software then reads ``CTRL`` until the read is
-   answered with OKAY, because the slave answers SLVERR while the core is
-   still in reset.
-3. Write ``HEIGHT``, ``NEUTRAL``, the ``LUT`` and the tile configuration
-   (weights, biases and shifts) while ``CTRL.ENABLE`` is 0.
-4. Make the frame fetch and the decoder start at the same picture, with the
-   first beat carrying ``pix_in_sof`` and the first record at block (0, 0).
-5. Set ``CTRL.ENABLE``.
+SRAM views
+==========
 
-A core reset alone clears the configuration, so a restart always repeats
-steps 3 to 5. A framing error (``STATUS.FRAME_ERR``) is recovered by
-pulsing ``rst_n`` and then following the same steps. An AXI reset alone
-needs no restart, because the core keeps filtering with its configuration.
+The kit's ``fakeram`` macros have a typical timing view only. Sign-off times
+them at every corner with that view and a 10% derate, so every slack into or
+out of an SRAM, and the SRAMs' share of the power, is an estimate. No arc of
+either level's timing model runs through an SRAM, because every tile port
+and every top port is registered on both sides, and each model's header says
+so. The SRAM clock pins in the tile see at most 109.8 ps of slew at the slow
+corner, against the 227 ps limit and table range of the macro's view. The
+macros' layouts are empty in the kit, so the GDS holds only their outlines
+and pins.
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views of both levels from the routed databases
-and puts them under ``build/handoff/``, one folder a level (``car_tile`` and
-``car_top``). In the table ``LEVEL`` stands for the level's name.
+``make handoff`` runs after ``make signoff`` and builds ``build/handoff/``
+from the routed databases of both levels. Each level has a folder of its own
+(``car_tile`` and ``car_top``), and ``LEVEL`` below stands for its name. The
+views are built and never committed.
 
-==========================  ==========================================
-View                        File
-==========================  ==========================================
-layout                      ``LEVEL/LEVEL.gds``, the top with its
-                            tiles merged
-abstract                    ``LEVEL/LEVEL.lef``
-timing views                ``LEVEL/LEVEL_ss.lib``, ``LEVEL/LEVEL_tt.lib``,
-                            ``LEVEL/LEVEL_ff.lib``
-netlist                     ``LEVEL/LEVEL.v``
-parasitics                  ``LEVEL/LEVEL.spef``
-constraints                 ``LEVEL/LEVEL_func.sdc``,
-                            ``LEVEL/LEVEL_shift.sdc``
-tile pin order              ``car_tile/car_tile_pins.csv``
-flat timing reports         ``flat/``, for each mode and corner
-==========================  ==========================================
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - Layout
+     - ``LEVEL/LEVEL.gds``
+     - final layout, the top with its four tiles merged
+   * - Abstract
+     - ``LEVEL/LEVEL.lef``
+     - signal pins, obstructions and the supply pins ``VDD`` and ``VSS``
+   * - Timing models
+     - ``LEVEL/LEVEL_ss.lib``, ``LEVEL/LEVEL_tt.lib``, ``LEVEL/LEVEL_ff.lib``
+     - one corner each
+   * - Netlist
+     - ``LEVEL/LEVEL.v``
+     - routed netlist
+   * - Parasitics
+     - ``LEVEL/LEVEL_ss.spef``, ``LEVEL/LEVEL_ff.spef``
+     - sign-off's extraction, slow and fast
+   * - Constraints
+     - ``LEVEL/LEVEL_MODE_ss.sdc``, ``LEVEL/LEVEL_MODE_ff.sdc``
+     - standalone SDC of each mode (``func``, ``shift``) and corner
+   * - Insertion delay
+     - ``car_tile/car_tile_insertion.txt``
+     - mean clock arrival at the tile's registers at each corner
+   * - Flat timing
+     - ``flat/``
+     - setup, hold and tile-port reports for each mode at the slow and fast
+       corner, the paths between the two clocks, their summary and the map
+       latency stages
+   * - Tables
+     - ``tables/car_tile_pins.csv``, ``tables/port_budgets.csv``
+     - tile pin order and port budgets, also committed in ``doc/handoff/``
+   * - Manifest
+     - ``manifest.csv``
+     - every file with its size, SHA-256, run name and commit
+
+The supply pins are where the next level connects. The tile's ``VDD`` and
+``VSS`` are its 29 horizontal M6 straps of each rail. The top's are its
+vertical M9 straps, on which the package bumps land. The top's M8 straps
+show only as short pin shapes at the die edge.
+
+Each timing model is written in a session of its own corner, from the
+functional SDC without its ``set_driving_cell`` lines, because the model
+would otherwise count the driving cell into every arc.
+
+The kit's extraction rules have one corner, so the slow and fast SPEF files
+hold the same extraction. It is the one that sign-off timed, and the
+hand-off fails if sign-off read another layout.
+
+The project's SDCs count budgets from the mean clock arrival at the
+registers through a helper that only the sign-off installation provides.
+The hand-off reads each mode's SDC on the routed netlist with the slow and
+fast libraries and parasitics, measures the mean arrival of each clock at
+each corner, and writes one SDC a mode and corner in which every budget is a
+plain delay from the clock pin and the clocks are propagated. Each file is
+then read into a fresh timer with that corner's libraries, and any message
+fails the hand-off, as does any ``source`` or installed path left in it.
+
+The two tables are plain CSV behind one comment line that names the script
+and inputs that generated them. The hand-off fails when the committed copies
+in ``doc/handoff/`` differ from the ones it has just built. In the pin order,
+the placement ``car_tile`` is the abstract at R0, and ``u_tile0`` to
+``u_tile3`` are the copies as placed in the top, with die coordinates of each
+pin's center and the edge that it faces there. ``order`` counts the pins from
+the tile's south-east corner northwards at R0. In the port budgets, times are
+in ps from the mean clock arrival at the level's registers. The tile's
+minimum delays are the SDC's, which sit 6 ps under its budgets of 20 ps
+(inputs) and 0 ps (outputs). The skew columns give how far the register at
+the other end of a port may be clocked from that mean, either way, at the
+slow and fast corner.
+
+The run name in the manifest is ``RUN`` on the make command line, by default
+the date and the short commit. The commit is marked ``-dirty`` when the
+checkout has changes.
+
+Open items
+==========
 
 The README's results table says whether both levels are signed off, and
-views built before that are not.
+views built before that are not. The items that integration should know
+about are these:
 
-Tile pin order and port budgets
-===============================
-
-The SoC sees only ``car_top``, but the tile's pins matter to anyone who
-re-places the tiles. The pin order file lists every tile pin from the tile's
-south-east corner northwards, with its layer and offset, as the routed tile
-has it. The tile's port budgets are derived in the section *Tile port
-budgets* of `Anoa-CAR port budgets <budgets.rst>`_.
+* Every SRAM figure rests on the macros' typical-only view, as described
+  above.
+* The top has 32,397 cells against an estimate of 14,000, and its die of
+  318.87 um is larger than the 300 um first planned, because the tile
+  outline at 56% set the column and the die.
+* The hold margin at the fast corner is 8.5 ps at the top and 8.6 ps in flat
+  timing, against 8 ps of hold uncertainty already counted.
