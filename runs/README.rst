@@ -4,8 +4,10 @@ Runs
 
 Every run that decided something, in the order they were made. Slack is the
 worst setup slack at SS and the worst hold slack (SS for placement with ideal
-clocks, both corners once the tree is built). Area counts standard cells,
-taps and macros. Each record gives the paths, the cause and the fix.
+clocks, both corners once the tree is built). Cell area is in um2. For the
+tile it counts standard cells, taps and the four SRAMs. For the top it counts
+standard cells without taps and the eight banks (8 x 1,404.5 um2), and leaves
+the tiles out. Each record gives the paths, the cause and the fix.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +19,7 @@ taps and macros. Each record gives the paths, the cause and the fix.
      - Hold (ps)
      - Overflow
      - DRC
-     - Area (um2)
+     - Cell area (um2)
      - Record
    * - T1
      - car_tile
@@ -26,16 +28,16 @@ taps and macros. Each record gives the paths, the cause and the fix.
      - +34.6
      - 0
      - not routed
-     - 8,874 cells with scan
+     - 8,875 (synthesis, flops at scan size)
      - `t1_tile_place.rst`_
    * - P1
      - car_top
-     - placement on a stand-in of T1
+     - placement on a stand-in of T1, die 340.47 um square
      - 0 / 0 (+0.1)
      - +31.0
      - 0.098 (placement)
      - not routed
-     - die 340.47 x 340.47
+     - not recorded
      - `p1_top_place.rst`_
    * - T2
      - car_tile
@@ -57,12 +59,12 @@ taps and macros. Each record gives the paths, the cause and the fix.
      - `car_tile_route.rst`_
    * - P2
      - car_top
-     - placement on the T3 views, with scan
+     - placement on the T3 views, with scan, die 318.87 um square
      - 0 / 0 (+51.0)
      - -0.3 (ideal clocks)
      - 0
      - not routed
-     - die 318.87 x 318.87
+     - 17,229
      - `car_top_place.rst`_
    * - P3
      - car_top
@@ -71,7 +73,7 @@ taps and macros. Each record gives the paths, the cause and the fix.
      - +8.7 (FF)
      - 0
      - 0
-     - 6,524 cells, 79.4% of die
+     - 17,760
      - `car_top_route.rst`_
    * - P4
      - car_top
@@ -80,7 +82,7 @@ taps and macros. Each record gives the paths, the cause and the fix.
      - +8.5 (FF)
      - 0
      - 0
-     - 6,466 cells, 79.3% of die
+     - 17,702
      - `car_top_ir.rst`_
 
 .. _t1_tile_place.rst: t1_tile_place.rst
