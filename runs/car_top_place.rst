@@ -1,6 +1,6 @@
-==================================================
+===================================================
 car_top: scan and placement on the routed tile view
-==================================================
+===================================================
 
 We synthesized and placed the top again once the tile's views had been
 written from its routed database (``insertion.txt`` from ``6_final``). The
