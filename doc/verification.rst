@@ -214,7 +214,7 @@ Run                     Seconds
 all 12                     42.5
 ======================  =======
 
-The total is 2.5 s over the 40 s that sign-off asks for. ``tall`` alone takes
+The total is 2.5 s over the bench's budget of 40 s. ``tall`` alone takes
 16 s, because the tiles need about 5,900 cycles a line and a picture needs 129
 lines to reach line 128. The 72-line ``tall`` took 11.4 s in the last sign-off
 run.
@@ -473,6 +473,6 @@ compared pixel by pixel, and the runs keep every shift at 8 or below (the self
 test covers larger ones). Slot reuse without a reset is covered by
 ``slot_reuse`` and ``tall``. The tiles' line counters pass 128 only in
 ``tall`` and the full picture, and only the full picture, which is outside CI,
-reaches 2160 lines. The sign-off runs take more than the 40 s that sign-off
-asks for. The case files depend on NumPy's PCG64 streams and are regenerated
+reaches 2160 lines. The sign-off runs take 2.5 s more than the bench's
+budget of 40 s. The case files depend on NumPy's PCG64 streams and are regenerated
 by ``make``, never committed.
