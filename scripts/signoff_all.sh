@@ -49,6 +49,7 @@ step map-latency-timing make map-latency-timing
 step clock-report make clock-report-top
 step floorplan-tile make check-tile
 step floorplan-top make check-top
+step slvt make check-slvt
 step handoff make handoff
 
 for name in "${failures[@]}"; do

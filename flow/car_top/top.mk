@@ -37,7 +37,7 @@ TOP_LEFS     = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TILE_LEF)
 
-.PHONY: synth-top place-top report-top check-top image-top early-top ci-top clean-top \
+.PHONY: synth-top place-top report-top check-top check-slvt image-top early-top ci-top clean-top \
         route-top gds-top report-route-top image-routed-top clock-report-top power-sources-top \
         flat-timing map-latency-timing signoff-top
 
@@ -86,6 +86,13 @@ check-top: $(TOP_RESULTS)/3_place.odb $(PROJECT_DIR)/scripts/top_floorplan_check
 	  RUN_SCRIPT=$(PROJECT_DIR)/scripts/top_floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check > $(TOP)/floorplan_check.log 2>&1 \
 	  || { grep -h "FAIL\|Error" $(TOP)/floorplan_check.log; exit 1; }
 	cat $(TOP)/floorplan_check.txt
+
+# SLVT share of both routed levels, as they stand
+check-slvt:
+	for file in $(TILE_RESULTS_DIR)/6_final.def $(TOP_RESULTS)/6_final.def; do \
+	  test -f $$file || { echo "SLVT check: no $$file"; exit 1; }; done
+	python3 $(PROJECT_DIR)/scripts/slvt_share.py $(TILE_RESULTS_DIR)/6_final.def
+	python3 $(PROJECT_DIR)/scripts/slvt_share.py $(TOP_RESULTS)/6_final.def
 
 $(TOP)/car_top_placed.png: $(TOP_RESULTS)/3_place.odb $(PROJECT_DIR)/flow/car_top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_RESULTS)/3_3_place_gp.def PICTURE_PNG=$@ \
