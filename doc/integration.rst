@@ -49,15 +49,17 @@ Pin          Functional      Scan shift    Source
 ===========  ==============  ============  ===================================
 
 The block times every path between ``clk`` and ``axi_clk`` as synchronous,
-so the two must reach its pins in phase. The paths between them keep 42.9 ps
+so the two must reach its pins in phase. The paths between them keep 43.0 ps
 of hold slack at the fast corner (``clk`` to ``axi_clk``, 59.7 ps the other
-way) and over 300 ps of setup slack at the slow corner, so the SoC's tree
+way) and over 300 ps of setup slack at the slow corner in run S2's flat
+timing, so the SoC's tree
 must deliver each rising edge of ``axi_clk`` within 40 ps of the matching
 edge of ``clk``. Both clocks must run whenever a reset is asserted or
 released, because every reset inside the block acts on a clock edge.
 
 The block's own tree delays each clock from its pin to the registers by the
-mean arrival below, which the timing models already contain. The top's tree
+mean arrival below (run S2, with a ``BUFx4_ASAP7_75t_R`` driving the pin),
+which the timing models already contain. The top's tree
 feeds the four tile clock pins first and delays its own sinks by the tiles'
 insertion, so the registers of both levels see the same edge.
 
@@ -203,7 +205,7 @@ bumps assumed                         16 um pads, 50 um apart on each rail's
 static IR drop limit                  3.0% a rail in all, 2.0% for the top
                                       and 1.0% for the tile, since the two
                                       levels' drops add
-static IR drop measured               1.88% top, 0.32% tile
+static IR drop measured (run S2)      1.88% top, 0.32% tile
 power of the workload run             179.6 mW at the top, with each tile at
                                       30.8 mW, SRAMs included
 SRAM power assumed                    2.5 mW a 256x128 and 1.5 mW a 256x64

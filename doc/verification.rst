@@ -270,13 +270,13 @@ stands, since ``designs/car_tile.json`` names the top testbench with
 Level      Runs  Lines       Branches    Mutants, all    Mutants, control    Mutants
                                                                              run time
 =========  ====  ==========  ==========  ==============  ==================  ========
-car_top    12    1101/1102   473/474     30 of 30        16 of 20            14 min
-car_tile   12    542/543     211/212     30 of 30        20 of 20            7 min
+car_top    12    1101/1102   473/474     30 of 30        18 of 20            38 min
+car_tile   12    542/543     211/212     30 of 30        20 of 20            25 min
 =========  ====  ==========  ==========  ==============  ==================  ========
 
-Lines and branches come from a coverage run with all 12 runs. The mutant
-figures come from the last full sign-off, which had 11 runs, and the mutant
-check has not been run on the 12 runs yet.
+All figures come from the sign-off of run S2 with the 12 runs, whose mutant
+check ran on 8 threads beside the other checks. Run S1, with the 11 runs
+before the changes below, caught 16 of 20 control mutants at the top.
 
 The bars are 90% for lines and branches, 26 of 30 mutants over all modules
 and 14 of 20 in control logic. Before the changes below the top caught 29 of
@@ -300,12 +300,11 @@ answered as follows.
   pattern had that bit at 0. ``registers`` now writes every tile word with its
   pattern and with the complement.
 
-That sign-off run, with 11 runs, left four control mutants of the top alive.
-Each is answered below. We checked every answer by applying the mutant by hand
-to a copy of the RTL and running the checks on the copy, which must fail
-there and pass on the RTL. The next full sign-off gives the new figure, and
-we expect 18 of 20 from it, because two of the four stay alive for the reasons
-given.
+The sign-off with 11 runs left four control mutants of the top alive. Each
+is answered below. We checked every answer by applying the mutant by hand to
+a copy of the RTL and running the checks on the copy, which must fail there
+and pass on the RTL. Run S2 then caught 18 of 20, and the two that stay alive
+are the second and the last in the table, for the reasons given.
 
 ============================================  =======================================================  ====================================
 Mutant                                        Answer                                                   Applied by hand

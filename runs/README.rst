@@ -93,6 +93,16 @@ the tiles out. Each record gives the paths, the cause and the fix.
      - 0
      - tile 9,441, top 17,702
      - `s1_make_signoff.rst`_
+   * - S2
+     - both
+     - ``make signoff`` with ``--record`` from a clean checkout of ``a96ca9e``,
+       the final bench, GDS, sign-off
+     - 0 / 0 (tile +31.1, top +63.2)
+     - tile +11.6, top +8.5 (FF)
+     - 0
+     - 0
+     - tile 9,441, top 17,702
+     - `s2_make_signoff.rst`_
 
 .. _t1_tile_place.rst: t1_tile_place.rst
 .. _p1_top_place.rst: p1_top_place.rst
@@ -102,6 +112,7 @@ the tiles out. Each record gives the paths, the cause and the fix.
 .. _car_top_route.rst: car_top_route.rst
 .. _car_top_ir.rst: car_top_ir.rst
 .. _s1_make_signoff.rst: s1_make_signoff.rst
+.. _s2_make_signoff.rst: s2_make_signoff.rst
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run at each
 level, which the sign-off command's ``record`` check compares against.
