@@ -224,7 +224,8 @@ out of an SRAM, and the SRAMs' share of the power, is an estimate. No arc of
 either level's timing model runs through an SRAM, because every tile port
 and every top port is registered on both sides, and each model's header says
 so. The SRAM clock pins in the tile see at most 109.8 ps of slew at the slow
-corner, against the 227 ps limit and table range of the macro's view. The
+corner (``make report-route-tile`` in run S2), against the 227 ps that the
+macro's view gives as its limit and as the end of its tables. The
 macros' layouts are empty in the kit, so the GDS holds only their outlines
 and pins.
 

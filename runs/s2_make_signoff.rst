@@ -68,6 +68,22 @@ project's ``scripts/slvt_share.py`` on S2's final DEFs, since ``make
 signoff`` then checked the placed tile only. ``make signoff`` now runs it on
 both routed levels (``make check-slvt``).
 
+SRAM clock pins
+===============
+
+The tile's routed report (``make report-route-tile``, part of the tile
+step) gives the worst clock slew at any register or macro clock pin::
+
+   clock_slew_worst_ps 109.8 u_feature.g_memory[0].u_sram.u_macro/clk
+
+That is the slow corner, at the clock pin of the west feature memory. The
+macro's
+view sets ``default_max_transition`` to 0.227 ns and indexes its clock
+tables up to the same value, so 109.8 ps lies inside both, and the branch
+stays as it is. Sign-off's own clock slew check passed with 26.0 ps at the
+typical corner. The view is typical only, so the delay
+that this slew gives at SS is an estimate like every SRAM figure.
+
 Release runs
 ============
 
