@@ -103,6 +103,24 @@ the tiles out. Each record gives the paths, the cause and the fix.
      - 0
      - tile 9,441, top 17,702
      - `s2_make_signoff.rst`_
+   * - R1
+     - car_tile
+     - ``signoff run --release`` on the build of S2
+     - 0 / 0 (+31.1)
+     - +11.6 (FF)
+     - 0
+     - 0
+     - 9,441
+     - `s2_make_signoff.rst`_
+   * - R2
+     - car_top
+     - ``signoff run --release`` on the build of S2
+     - 0 / 0 (+63.2)
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 17,702
+     - `s2_make_signoff.rst`_
 
 .. _t1_tile_place.rst: t1_tile_place.rst
 .. _p1_top_place.rst: p1_top_place.rst

@@ -87,5 +87,25 @@ that this slew gives at SS is an estimate like every SRAM figure.
 Release runs
 ============
 
-On S2's build, ``signoff run --release`` ran at each level, tile first.
-Their results are in the run table as R1 and R2.
+On S2's build, ``signoff run --release`` ran at each level, tile first and
+at 8 threads, in the same checkout pulled forward to commit ``c3d1064``,
+which changed only documents. Both passed, with nothing left open. The
+record check compared every figure with the ``runs/signoff.csv`` that S2
+wrote::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS car_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  mutants      2 of 2 items passed, 2668 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS car_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+=====  ========  ==========  ===============================================
+Run    Level     Time        Verdict
+=====  ========  ==========  ===============================================
+R1     car_tile  25.5 min    SIGNOFF PASS, release, 29 passed
+R2     car_top   45.9 min    SIGNOFF PASS, release, 30 passed
+=====  ========  ==========  ===============================================
+
+The line in ``signoff/pending`` (``limits-cells``) is the project's own note
+on the locked cell limits and did not stop either release run.
