@@ -37,8 +37,8 @@ TILE_SDC     := $(PROJECT_DIR)/constraints/car_tile_func.sdc
 TILE_FLOW_SDC := $(PROJECT_DIR)/constraints/car_tile_flow.sdc
 TILE_FILES   ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/designs/car_tile.json'))['files']))")
 config_value = $(shell sed -n 's/^export $(1) *= *//p' $(TILE_CONFIG))
-TILE_PLACE_FILES := $(foreach name,macros pins tapcell pdn layer_rc,$(PROJECT_DIR)/flow/car_tile/$(name).tcl) \
-                    $(foreach name,scan_swap scan_stitch buffer_static_ports repair_placed, \
+TILE_PLACE_FILES := $(foreach name,macros pins tapcell pdn layer_rc post_global_place,$(PROJECT_DIR)/flow/car_tile/$(name).tcl) \
+                    $(foreach name,scan_swap scan_stitch buffer_static_ports spare_cells repair_placed, \
                       $(PROJECT_DIR)/flow/scripts/$(name).tcl) $(TILE_SDC) $(TILE_FLOW_SDC)
 
 TILE_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -263,7 +263,19 @@ def check_scan(report, design, settings):
         report.item(f"scan chain {chain}", broken is None and length > 0 and even,
                     f"{length} flops from {port_in} to {port_out}, "
                     f"{'shifts unchanged' if even else 'shifts inverted'}" + (f"; {broken}" if broken else ""))
-    scan_flops = [component.name for component in design.components.values() if SCAN_FLOP.match(component.master)]
+    # Spare flops stay off the chains with every input on a spare tie net.
+    pins_of = {}
+    for net, terminals in design.nets.items():
+        for instance, pin in terminals:
+            pins_of.setdefault(instance, {})[pin] = net
+    spares = [component.name for component in design.components.values()
+              if SCAN_FLOP.match(component.master) and component.name.startswith("spare_")]
+    loose = [name for name in spares if name in seen
+             or any(not pins_of.get(name, {}).get(pin, "").startswith("spare_") for pin in ("CLK", "D", "SE", "SI"))]
+    report.item("spare flops off the chains", not loose,
+                f"{len(spares)} spare flops, inputs tied" + (f"; {loose[0]} is on a chain or not tied" if loose else ""))
+    scan_flops = [component.name for component in design.components.values()
+                  if SCAN_FLOP.match(component.master) and component.name not in spares]
     missing = [name for name in scan_flops if name not in seen]
     report.item("every scan flop on a chain", not missing and scan_flops,
                 f"{len(seen)} of {len(scan_flops)} scan flops on {len(chains)} chains"

@@ -158,8 +158,8 @@ foreach bterm [$block getBTerms] {
 check {$high_pins == 0} "no signal port above M7 ($high_pins)"
 
 # Scan chains
-# Every flop but the reset synchronizers' is a scan flop on one of the top's
-# chains, and each chain keeps to the clock that the flow gives it.
+# Every flop but the reset synchronizers and the spares is a scan flop on one
+# of the top's chains, and each chain keeps to the clock that the flow gives it.
 set chain_clock {}
 foreach entry $::env(SCAN_CHAINS) {
   lassign [split $entry :] index port
@@ -176,11 +176,24 @@ close $handle
 set plain {}
 set synchronizers_on 0
 set missing {}
+set spares 0
+set loose_spares {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
   set is_synchronizer [string match u_reset.u_*_sync.* $name]
   if {[regexp {^DFF} $master] && !$is_synchronizer} { lappend plain $name }
+
+  # Spare flops stay off the chains with every input on a spare tie net.
+  if {[regexp {^SDF} $master] && [string match spare_* $name]} {
+    incr spares
+    foreach pin {CLK D SE SI} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL" || ![string match spare_* [$net getName]]} { lappend loose_spares $name }
+    }
+    if {[dict exists $on_chain $name]} { lappend loose_spares $name }
+    continue
+  }
   if {[regexp {^SDF} $master] && ![dict exists $on_chain $name]} { lappend missing $name }
   if {$is_synchronizer && [dict exists $on_chain $name]} { incr synchronizers_on }
 }
@@ -188,6 +201,8 @@ check {[llength $plain] == 0 && [llength $missing] == 0} \
   [format "%d flops on the chains, %d plain flops outside the synchronizers, %d scan flops off the chains" \
     [dict size $on_chain] [llength $plain] [llength $missing]]
 check {$synchronizers_on == 0} "reset synchronizers off the chains ($synchronizers_on on them)"
+check {[llength $loose_spares] == 0} \
+  "$spares spare flops off the chains with inputs tied ([llength [lsort -unique $loose_spares]] not)"
 
 set report [open $::env(CHECK_OUT) w]
 puts $report [join $lines \n]

@@ -70,7 +70,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
 export PLACE_DENSITY          = 0.68
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS_DIR)/buffer_static_ports.tcl
+export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/post_global_place.tcl
+
+# spare cells
+# About 1% of the cells, in groups of 35 over the MAC array, the feature and
+# luma line-buffer read paths, the map port and the output requantizer
+export SPARE_GROUPS = mac u_mac* 3 feature u_feature* 2 luma u_luma* 1 map u_map* 1 requant u_requant* 1
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS_DIR)/repair_placed.tcl
 
 # clock tree

@@ -60,7 +60,14 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_report.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
+
+# Spare cells
+# About 1% of the cells, in groups of 35 beside the register block, the map
+# generator, the crossbar, the stripe distributor and the merger. The register
+# group also holds one OA21 for each bit of the local read data.
+export SPARE_GROUPS = regs u_regs.* 1 generator u_generator.* 2 crossbar u_crossbar.* 2 distributor u_distributor.* 2 merger u_merger.* 1
+export SPARE_READ_PORT = regs0
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/resize_repair.tcl
 
 # Clock tree

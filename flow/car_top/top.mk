@@ -18,7 +18,8 @@ TILE_GDS     ?= $(BUILD)/car_tile/flow/results/asap7/car_tile/base/6_final.gds
 TOP_STAGE_SCRIPTS := clock_root.tcl clock_macros.tcl clock_trim.tcl clock_util.tcl route_report.tcl picture.tcl
 TOP_PLACE_SCRIPTS := $(filter-out $(addprefix %/,$(TOP_STAGE_SCRIPTS)),$(wildcard $(PROJECT_DIR)/flow/car_top/*.tcl))
 TOP_INPUTS   := $(TOP_CONFIG) $(TOP_PLACE_SCRIPTS) $(TOP_FLOW_SDC) $(TILE_LEF) $(TILE_LIB) \
-                $(PROJECT_DIR)/flow/scripts/scan_swap.tcl $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+                $(PROJECT_DIR)/flow/scripts/scan_swap.tcl $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl \
+                $(PROJECT_DIR)/flow/scripts/spare_cells.tcl
 TOP_ROUTE_INPUTS := $(TILE_FAST_LIB) $(TILE_INSERTION) \
                 $(addprefix $(PROJECT_DIR)/flow/car_top/,clock_root.tcl clock_macros.tcl clock_trim.tcl clock_util.tcl layer_rc.tcl)
 

@@ -1,0 +1,4 @@
+# After global placement: the spare cells, then timing and the picture's DEF
+set hook_dir [file dirname [info script]]
+source [file join $hook_dir .. scripts spare_cells.tcl]
+source [file join $hook_dir global_place_report.tcl]
