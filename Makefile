@@ -224,6 +224,24 @@ ci-tile:
 clean-tile:
 	rm -rf $(TILE)
 
+# ECO sources: the RTL and bench of the frozen design with eco/*.patch applied,
+# in a copy under build/eco/src, and a design description that names them
+ECO         := $(BUILD)/eco
+ECO_PATCHES := $(sort $(wildcard $(PROJECT_DIR)/eco/*.patch))
+ECO_INPUTS  := $(ECO_PATCHES) $(PROJECT_DIR)/design.json $(PROJECT_DIR)/scripts/eco_design.py \
+               $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(wildcard $(PROJECT_DIR)/tb/*.sv) $(wildcard $(PROJECT_DIR)/tb/models/*.sv)
+
+.PHONY: eco-sources
+
+$(ECO)/design.json: $(ECO_INPUTS)
+	rm -rf $(ECO)/src
+	mkdir -p $(ECO)/src
+	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(ECO)/src/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO)/src -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(PROJECT_DIR) && python3 scripts/eco_design.py design.json build/eco/src > $@
+
+eco-sources: $(ECO)/design.json
+
 include $(wildcard $(PROJECT_DIR)/flow/car_top/top.mk)
 
 # test cases and the project's own simulation checks
@@ -232,21 +250,26 @@ include $(wildcard $(PROJECT_DIR)/flow/car_top/top.mk)
 cases:
 	python3 $(PROJECT_DIR)/model/car_model.py cases --out $(BUILD)/cases
 
+# SIM_RTL names files that stand in for the design files of their names, such
+# as the ECO's patched copies (SIM_RTL="$(wildcard build/eco/src/rtl/*.sv)").
+SIM_RTL ?=
+
 sim-xcheck:
-	$(PROJECT_DIR)/scripts/sim_xcheck.sh
+	$(PROJECT_DIR)/scripts/sim_xcheck.sh $(SIM_RTL)
 
 # one 3840 x 2160 picture against the model, outside CI
 sim-full-picture:
-	$(PROJECT_DIR)/scripts/sim_full_picture.sh
+	$(PROJECT_DIR)/scripts/sim_full_picture.sh $(SIM_RTL)
 
 sim-map-latency:
-	$(PROJECT_DIR)/scripts/sim_map_latency.sh
+	$(PROJECT_DIR)/scripts/sim_map_latency.sh $(SIM_RTL)
 
 sim-scan-tile: $(TILE_RESULTS)/6_final.gds
 	$(PROJECT_DIR)/scripts/sim_scan_shift.sh car_tile $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/scan_chains.txt
 
-sim-scan-top: $(TOP_RESULTS)/6_final.gds
-	$(PROJECT_DIR)/scripts/sim_scan_shift.sh car_top $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/scan_chains.txt \
+# The ECO keeps the chains, so the base's chain list holds for the released top.
+sim-scan-top: $(TOP_RELEASE_RESULTS)/6_final.gds
+	$(PROJECT_DIR)/scripts/sim_scan_shift.sh car_top $(TOP_RELEASE_RESULTS)/6_final.v $(TOP_RESULTS)/scan_chains.txt \
 	  $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/scan_chains.txt
 
 # CI, and the full rebuild with sign-off (outside CI)
@@ -280,6 +303,7 @@ handoff: views-top flat-timing map-latency-timing
 	$(call handoff_tile_view,ff,BC,)
 	python3 $(PROJECT_DIR)/scripts/check_flow_log.py $(TILE_FLOW)/logs/asap7/car_tile/base/handoff_views_*.log
 	PROJECT_DIR=$(PROJECT_DIR) HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) RUN=$(RUN) \
-	  TILE=$(TILE) TILE_RESULTS=$(TILE_RESULTS) TOP=$(TOP) TOP_RESULTS=$(TOP_RESULTS) \
+	  TILE=$(TILE) TILE_RESULTS=$(TILE_RESULTS) TOP=$(TOP) TOP_RESULTS=$(TOP_RELEASE_RESULTS) TOP_SIGNOFF=$(TOP_RELEASE_SIGNOFF) \
 	  SIGNOFF=$(BUILD)/signoff FLAT_OUT=$(FLAT_OUT) ROUTER="$(strip $(call pnr_script,,))" \
 	  TIMER="sta -no_init -no_splash -exit" bash $(PROJECT_DIR)/scripts/handoff.sh
+

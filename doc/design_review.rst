@@ -6,8 +6,8 @@ The plan was reviewed against the requirements before design work started,
 by working concrete cases through it and recomputing its budgets. Every row
 below is a fault shown with such a case, together with the fix that the
 specification now carries and the test or run that covers it. Rows R1 to R11
-come from the review of the first plan and R12 to R17 from the review of the
-revised one. A fault is *high* when a legal case breaks the function or a
+come from the review of the first plan, R12 to R17 from the review of the
+revised one, and R18 from the review of release 1.0. A fault is *high* when a legal case breaks the function or a
 target, and *medium* when it costs a check, an estimate or area without a
 functional fault.
 
@@ -216,3 +216,16 @@ Assertions in the RTL and the testbench are active in every run.
        dropped 2.73%, and M7 and M8 straps twice as dense over the die brought
        it to 1.88%.
      - top IR drop in sign-off, runs P3 and P4
+   * - R18
+     - Release 1.0 holds no spare cells, so a fault found once the base layers
+       are made needs a full respin. SoC software also has no way to read
+       which release of the block it runs on, so a driver cannot work round a
+       fault of one release.
+     - medium
+     - Both levels carry about 1% spare cells from release 1.1 on, placed
+       beside the units where late fixes land. The RTL stays frozen, and the
+       read-only ``REVISION`` register at 0x014 is added by a patch in
+       ``eco/`` and a metal-only ECO on the routed base, its bits driven from
+       tie cells.
+     - ``+test=registers`` of the release 1.1 testbench, sign-off's frozen,
+       equiv and rtl checks on the ECO layout

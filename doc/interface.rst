@@ -372,6 +372,13 @@ Register map
      - RO
      - 0
      - [15:0] dropped records, saturating at 65535
+   * - 0x014
+     - ``REVISION``
+     - RO
+     - 0x01000101
+     - [31:24] base-layer major release, [23:16] base-layer minor release,
+       [15:8] metal major release, [7:0] metal minor release (from release
+       1.1; see `Revision register`_)
    * - 0x100 + 4n
      - ``LUT[n]``
      - RW
@@ -390,6 +397,17 @@ Register map
 
 Word 0x3A of the tiles is the picture height: a write to ``TILE_CFG[0x3A]``
 also writes ``HEIGHT``, and a write to ``HEIGHT`` also writes that word.
+
+Revision register
+-----------------
+
+``REVISION`` tells software which release of the block it runs on. Release 1.1
+reads 0x01000101: base layers of release 1.0, metal layers of release 1.1.
+Release 1.0 has no ``REVISION``, so 0x014 is an unmapped address there and
+reads 0. A write to ``REVISION`` is answered with OKAY and changes nothing.
+Each bit is driven by a tie cell, so that a later metal-only release changes
+the metal fields by rewiring alone. The read timing is that of every other
+local register.
 
 Tile configuration words
 ------------------------

@@ -482,6 +482,72 @@ Chains             Count       Contents
 At most 28% of the cells at each level are SLVT. Flops are RVT, and LVT and
 SLVT cells are used for logic only where timing needs them.
 
+Spare cells
+===========
+
+From release 1.1 on, both levels carry spare cells for fixes made in metal
+and via layers alone. About 1% of each level's cells is enough for the late
+fixes that a block of this kind usually needs (a few gates of decode, an
+enable, a polarity or a register), and costs 0.2 points of utilization. The
+spares are placed after global placement, in groups of 35 at the centroid of
+the registers of the unit they serve, so that a fix is never far from its
+logic. A unit with many registers gets several groups, each at the centroid
+of an equal share of them along the unit's longer side.
+
+=========  ========================================================  ======
+Level      Groups                                                     Cells
+=========  ========================================================  ======
+tile       MAC array (3), feature line-buffer read path (2), luma     312
+           line-buffer read path, map port, output requantizer
+top        register block, map generator (2), crossbar (2), stripe    347
+           distributor (2), output merger
+=========  ========================================================  ======
+
+A group holds inverters and buffers (5) for polarity and drive, two-input
+NAND, NOR, AND and OR (10), three- and four-input AND and NOR for address
+decodes (5), AOI21, OAI21, AO21 and AO22 (10) for muxes and merges, an XOR for
+a parity or compare, two scan flops, and one tie-high and one tie-low for
+constants. The register group at the top also holds 32 OA21 more, one for
+each bit of the local read data, so that a read-only register or field can be
+added in metal. Counts include the tie-low cells that hold the spares' inputs
+(one a ten spares, which keeps their load within the cell's limit).
+
+Every input of a spare is tied low and every output is open. The spares and
+their tie nets are dont_touch, so repair neither removes nor resizes them.
+The spare flops are left free of dont_touch, because the tree builder stops
+on a dont_touch flop. Their clock pins are tied like every other input, so
+the tree does not reach them. An ECO that uses a spare flop joins its clock
+pin to the leaf net of the clock tree that drives the nearest register of the
+same domain, and sign-off then times the extra load on that leaf.
+
+The spare flops are scan flops but stay off the chains, with ``SI`` and
+``SE`` tied low. A flop that an ECO takes into use is therefore not
+scanned, which costs its few faults of coverage. It could join a chain in
+metal as well, by wiring its ``SI`` and ``SE`` and the next stage's ``SI``.
+The spares drive nothing, so the four-state check, the scan shift simulation
+and equivalence see the same design as without them, and the floorplan
+checks count the spare flops apart and require them tied.
+
+Release 1.1 and its ECO
+=======================
+
+The RTL in ``rtl/`` stays release 1.0's, frozen at commit ``bc1cb02``, and
+``make`` rebuilds the base layers from it with the spares. Release 1.1 adds
+the read-only ``REVISION`` register (0x014) as a change in metal and via
+layers alone. Its RTL and testbench changes are patches in ``eco/``, which
+``make eco-sources`` applies to a copy of ``rtl/`` and ``tb/`` in
+``build/eco/src``. The ECO stage (``flow/car_top/eco_revision.tcl``) opens the
+routed base top and wires the register group's spares: a decode of word
+0x005 from the sampled address, one spare flop as the select register, and
+one OA21 on the output of each of the 32 local read data registers. The OA21
+ORs the bit's REVISION value into the data on its way to the read data
+register, with a tie-high or tie-low spare as the value. The path into the
+local read data register is among the top's longest, so the change is made behind the register,
+where the path to the read data register has most of a cycle to spare. The
+scan chain keeps the register's own output. Only the nets whose pins change
+are rerouted, and the result is a flow variant of its own
+(``results/.../car_top/eco``) with its own sign-off configuration.
+
 Port budgets
 ============
 

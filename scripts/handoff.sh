@@ -15,6 +15,7 @@ need() {
 }
 
 platform=$FLOW_HOME/platforms/asap7
+top_signoff=${TOP_SIGNOFF:-car_top}
 fresh_views=$HANDOFF_WORK/car_tile_views
 tables=$HANDOFF/tables
 
@@ -23,18 +24,18 @@ need "$TILE_RESULTS"/6_final.{gds,def,v} "$TOP_RESULTS"/6_final.{gds,def,v}
 need "$TILE"/views/car_tile.lef "$TILE"/views/car_tile_{ss,tt,ff}.lib "$TILE"/views/insertion.txt
 need "$fresh_views"/car_tile.lef "$fresh_views"/car_tile_{ss,tt,ff}.lib "$fresh_views"/insertion_{ss,tt,ff}.txt
 need "$TOP"/views/car_top.lef "$TOP"/views/car_top_{ss,tt,ff}.lib
-need "$SIGNOFF"/car_{tile,top}/parasitics/{SS,FF}.spef
+need "$SIGNOFF"/{car_tile,$top_signoff}/parasitics/{SS,FF}.spef
 need "$FLAT_OUT"/summary.txt "$FLAT_OUT"/{func,shift}_{slow,fast}_{setup,hold,tile_ports}.rpt
 need "$FLAT_OUT"/map_latency.txt "$FLAT_OUT"/map_latency_summary.txt
 
 # Sign-off's extraction must be of the layout at hand. The DEFs are compared
 # without their comment lines, since a rebuild can give the same layout.
-need "$SIGNOFF"/car_{tile,top}/layout/final.def
-for level in car_tile car_top; do
+need "$SIGNOFF"/{car_tile,$top_signoff}/layout/final.def
+for run in car_tile $top_signoff; do
   results=$TILE_RESULTS
-  [ "$level" = car_top ] && results=$TOP_RESULTS
-  cmp -s <(grep -v '^#' "$SIGNOFF/$level/layout/final.def") <(grep -v '^#' "$results/6_final.def") \
-    || fail "$SIGNOFF/$level/layout/final.def differs from $results/6_final.def, so sign-off has not run on this layout"
+  [ "$run" = "$top_signoff" ] && results=$TOP_RESULTS
+  cmp -s <(grep -v '^#' "$SIGNOFF/$run/layout/final.def") <(grep -v '^#' "$results/6_final.def") \
+    || fail "$SIGNOFF/$run/layout/final.def differs from $results/6_final.def, so sign-off has not run on this layout"
 done
 
 # The top was built with the tile's views in build/car_tile/views, so they
@@ -55,16 +56,18 @@ mkdir -p "$HANDOFF/car_tile" "$HANDOFF/car_top" "$HANDOFF/flat" "$tables"
 for level in car_tile car_top; do
   results=$TILE_RESULTS
   views=$fresh_views
+  run=$level
   if [ "$level" = car_top ]; then
     results=$TOP_RESULTS
     views=$TOP/views
+    run=$top_signoff
   fi
   out=$HANDOFF/$level
   cp "$results/6_final.gds" "$out/$level.gds"
   cp "$results/6_final.v" "$out/$level.v"
   cp "$views/$level.lef" "$out/$level.lef"
-  cp "$SIGNOFF/$level/parasitics/SS.spef" "$out/${level}_ss.spef"
-  cp "$SIGNOFF/$level/parasitics/FF.spef" "$out/${level}_ff.spef"
+  cp "$SIGNOFF/$run/parasitics/SS.spef" "$out/${level}_ss.spef"
+  cp "$SIGNOFF/$run/parasitics/FF.spef" "$out/${level}_ff.spef"
 done
 cp "$TILE/views/insertion.txt" "$HANDOFF/car_tile/car_tile_insertion.txt"
 

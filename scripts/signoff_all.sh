@@ -25,23 +25,32 @@ step() {
   fi
 }
 
-# clean build of both levels
-rm -rf build/car_tile build/car_top build/cases build/handoff
+# clean build of both levels, the base layout with spares and the ECO on it
+rm -rf build/car_tile build/car_top build/car_top_eco build/eco build/cases build/handoff
 step cases make cases
 step tile-gds make ci-tile
 step top-gds make gds-top
+step eco make eco-sources eco-top
 
-# the sign-off command, tile first, since the top's levels check reads its run
-# SIGNOFF_FLAGS can add --record or --release. The thread count stays fixed,
-# because runs repeat exactly only at one count.
+# The sign-off command, tile first, since the top's levels check reads its
+# run. The released top is the ECO's layout, whose configuration also holds it
+# to the base by its frozen check. SIGNOFF_FLAGS can add --record or
+# --release. The thread count stays fixed, because runs repeat exactly only
+# at one count.
 flags=${SIGNOFF_FLAGS:-}
 step signoff-tile signoff run signoff/car_tile.toml -j 8 $flags
-step signoff-top signoff run signoff/car_top.toml -j 8 $flags
+step signoff-top signoff run signoff/car_top_eco.toml -j 8 $flags
 
-# the project's own checks
-step xcheck make sim-xcheck
-step full-picture make sim-full-picture
-step map-latency-simulation make sim-map-latency
+# the project's own checks, on release 1.1's RTL where they simulate RTL
+release_rtl=$(ls build/eco/src/rtl/*.sv 2>/dev/null | tr '\n' ' ')
+if [ -z "$release_rtl" ]; then
+  echo "FAIL release-rtl: no patched RTL in build/eco/src/rtl"
+  failed=$((failed + 1))
+  failures+=("release-rtl")
+fi
+step xcheck make sim-xcheck SIM_RTL="$release_rtl"
+step full-picture make sim-full-picture SIM_RTL="$release_rtl"
+step map-latency-simulation make sim-map-latency SIM_RTL="$release_rtl"
 step scan-shift-tile make sim-scan-tile
 step scan-shift-top make sim-scan-top
 step flat-timing make flat-timing
@@ -51,6 +60,9 @@ step floorplan-tile make check-tile
 step floorplan-top make check-top
 step slvt make check-slvt
 step handoff make handoff
+step equiv-route-tile make equiv-route-tile
+step equiv-route-top make equiv-route-top
+step equiv-eco make equiv-eco
 
 for name in "${failures[@]}"; do
   echo "failed: $name (log build/release/$name.log)"

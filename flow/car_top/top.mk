@@ -5,6 +5,12 @@ TOP          := $(BUILD)/car_top
 TOP_CONFIG   := $(PROJECT_DIR)/flow/car_top/config.mk
 TOP_FLOW     := $(TOP)/flow
 TOP_RESULTS  := $(TOP_FLOW)/results/asap7/car_top/base
+
+# The released top, which the reports, flat timing and hand-off read: the ECO
+# variant from release 1.1 on. TOP_RELEASE=base gives the base layout's.
+TOP_RELEASE         ?= eco
+TOP_RELEASE_RESULTS := $(TOP_FLOW)/results/asap7/car_top/$(TOP_RELEASE)
+TOP_RELEASE_SIGNOFF := $(if $(filter eco,$(TOP_RELEASE)),car_top_eco,car_top)
 TOP_SDC      ?= $(PROJECT_DIR)/constraints/car_top_func.sdc
 TOP_FLOW_SDC := $(TOP)/car_top_flow.sdc
 TILE_VIEWS   ?= $(BUILD)/car_tile/views
@@ -90,10 +96,10 @@ check-top: $(TOP_RESULTS)/3_place.odb $(PROJECT_DIR)/scripts/top_floorplan_check
 
 # SLVT share of both routed levels, as they stand
 check-slvt:
-	for file in $(TILE_RESULTS_DIR)/6_final.def $(TOP_RESULTS)/6_final.def; do \
+	for file in $(TILE_RESULTS_DIR)/6_final.def $(TOP_RELEASE_RESULTS)/6_final.def; do \
 	  test -f $$file || { echo "SLVT check: no $$file"; exit 1; }; done
 	python3 $(PROJECT_DIR)/scripts/slvt_share.py $(TILE_RESULTS_DIR)/6_final.def
-	python3 $(PROJECT_DIR)/scripts/slvt_share.py $(TOP_RESULTS)/6_final.def
+	python3 $(PROJECT_DIR)/scripts/slvt_share.py $(TOP_RELEASE_RESULTS)/6_final.def
 
 $(TOP)/car_top_placed.png: $(TOP_RESULTS)/3_place.odb $(PROJECT_DIR)/flow/car_top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_RESULTS)/3_3_place_gp.def PICTURE_PNG=$@ \
@@ -126,8 +132,8 @@ $(TOP)/route_summary.txt: $(TOP_RESULTS)/6_final.def $(PROJECT_DIR)/flow/car_top
 
 report-route-top: $(TOP)/route_summary.txt
 
-$(TOP)/car_top_routed.png: $(TOP_RESULTS)/6_final.def $(PROJECT_DIR)/flow/car_top/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
+$(TOP)/car_top_routed.png: $(TOP_RELEASE_RESULTS)/6_final.def $(PROJECT_DIR)/flow/car_top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_RELEASE_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
 	  PICTURE_LEFS="$(TOP_LEFS)" \
 	  openroad -exit -no_splash -no_init $(PROJECT_DIR)/flow/car_top/picture.tcl > $(TOP)/picture_routed.log 2>&1 \
 	  || { tail -20 $(TOP)/picture_routed.log; exit 1; }
@@ -135,26 +141,26 @@ $(TOP)/car_top_routed.png: $(TOP_RESULTS)/6_final.def $(PROJECT_DIR)/flow/car_to
 image-routed-top: $(TOP)/car_top_routed.png
 
 # clock arrival at every tile port register, both corners
-clock-report-top: $(TOP_RESULTS)/6_final.def $(PROJECT_DIR)/scripts/top_clock_report.tcl $(PROJECT_DIR)/flow/car_top/clock_util.tcl
-	CLOCK_REPORT=$(TOP)/clock_report.txt PROJECT_DIR=$(PROJECT_DIR) $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/top_clock_report.tcl \
+clock-report-top: $(TOP_RELEASE_RESULTS)/6_final.def $(PROJECT_DIR)/scripts/top_clock_report.tcl $(PROJECT_DIR)/flow/car_top/clock_util.tcl
+	CLOCK_REPORT=$(TOP)/clock_report.txt PROJECT_DIR=$(PROJECT_DIR) $(TOP_FLOW_MAKE) FLOW_VARIANT=$(TOP_RELEASE) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/top_clock_report.tcl \
 	  RUN_LOG_NAME_STEM=clock_report > $(TOP)/clock_report.log 2>&1 || { tail -20 $(TOP)/clock_report.log; exit 1; }
 	sed -n '1,/^$$/p' $(TOP)/clock_report.txt
 
 # bump feed points of the sign-off configuration, from the routed die
 power-sources-top: $(TOP_RESULTS)/6_final.def $(PROJECT_DIR)/scripts/top_power_sources.py
-	python3 $(PROJECT_DIR)/scripts/top_power_sources.py $(TOP_RESULTS)/6_final.def $(PROJECT_DIR)/signoff/car_top.toml
+	python3 $(PROJECT_DIR)/scripts/top_power_sources.py $(TOP_RESULTS)/6_final.def $(PROJECT_DIR)/signoff/car_top_common.toml
 
 # Flat timing reads both levels' final netlists and parasitics. Sign-off's own
 # extraction is taken where a whole run has left it, else the flows' SPEF.
 TILE_RESULTS_DIR ?= $(BUILD)/car_tile/flow/results/asap7/car_tile/base
 FLAT_OUT     := $(BUILD)/flat
 FLAT_ENV      = FLAT_OUT=$(FLAT_OUT) PROJECT_DIR=$(PROJECT_DIR) \
-                TOP_NETLIST_FINAL=$(TOP_RESULTS)/6_final.v TILE_NETLIST_FINAL=$(TILE_RESULTS_DIR)/6_final.v \
-                TOP_PARASITICS=$(BUILD)/signoff/car_top/parasitics TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+                TOP_NETLIST_FINAL=$(TOP_RELEASE_RESULTS)/6_final.v TILE_NETLIST_FINAL=$(TILE_RESULTS_DIR)/6_final.v \
+                TOP_PARASITICS=$(BUILD)/signoff/$(TOP_RELEASE_SIGNOFF)/parasitics TOP_SPEF=$(TOP_RELEASE_RESULTS)/6_final.spef \
                 TILE_PARASITICS=$(BUILD)/signoff/car_tile/parasitics TILE_SPEF=$(TILE_RESULTS_DIR)/6_final.spef
 
 # Both targets time the databases as they stand and rebuild neither level.
-FLAT_INPUTS  := $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TILE_RESULTS_DIR)/6_final.v $(TILE_RESULTS_DIR)/6_final.spef
+FLAT_INPUTS  := $(TOP_RELEASE_RESULTS)/6_final.v $(TOP_RELEASE_RESULTS)/6_final.spef $(TILE_RESULTS_DIR)/6_final.v $(TILE_RESULTS_DIR)/6_final.spef
 
 # One session a mode, and both modes run before a failure stops the target.
 flat-timing: $(PROJECT_DIR)/scripts/flat_timing.tcl $(PROJECT_DIR)/scripts/flat_timing_load.tcl
@@ -199,7 +205,7 @@ clean-top:
 # corner in a session of its own with the tile's view of that corner.
 TOP_VIEWS    := $(TOP)/views
 TOP_VIEW_SDC := $(TOP_VIEWS)/car_top_views.sdc
-top_view_corner = $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl \
+top_view_corner = $(TOP_FLOW_MAKE) FLOW_VARIANT=$(TOP_RELEASE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/write_views.tcl \
                   RUN_LOG_NAME_STEM=views_$(1) CORNER=$(2) CORNERS= VIEW_SOURCE=6_final \
                   TILE_LIB=$(TILE_VIEWS)/car_tile_$(1).lib \
                   LAYER_PARASITICS_FILE=$(PROJECT_DIR)/flow/car_tile/layer_rc.tcl \
@@ -212,7 +218,7 @@ $(TOP_VIEW_SDC): $(TOP_SDC)
 	sed '/set_driving_cell/d' $< > $@
 
 views-top: $(TOP_VIEW_SDC) $(PROJECT_DIR)/flow/scripts/write_views.tcl
-	test -f $(TOP_RESULTS)/6_final.odb || { echo "no routed top at $(TOP_RESULTS)/6_final.odb"; exit 1; }
+	test -f $(TOP_RELEASE_RESULTS)/6_final.odb || { echo "no routed top at $(TOP_RELEASE_RESULTS)/6_final.odb"; exit 1; }
 	! grep -n set_driving_cell $(TOP_VIEW_SDC)
 	rm -f $(TOP_VIEWS)/car_top.lef $(TOP_VIEWS)/car_top_*.lib
 	$(call top_view_corner,ss,WC,$(TOP_VIEWS)/car_top.lef)
@@ -220,3 +226,57 @@ views-top: $(TOP_VIEW_SDC) $(PROJECT_DIR)/flow/scripts/write_views.tcl
 	$(call top_view_corner,ff,BC,)
 	python3 $(PROJECT_DIR)/scripts/check_flow_log.py $(TOP)/views_*.log
 	ls -l $(TOP_VIEWS)
+
+# Release 1.1 ECO
+# The REVISION register is wired from the register group's spare cells on the
+# routed base, as a flow variant of its own. The final report takes the
+# supply layers' RC alone, because the tile clock branch's flavour trim would
+# swap base cells.
+TOP_ECO         := $(BUILD)/car_top_eco
+TOP_ECO_RESULTS := $(TOP_FLOW)/results/asap7/car_top/eco
+TOP_ECO_FILES    = $(patsubst rtl/%,build/eco/src/rtl/%,$(TOP_FILES))
+
+.PHONY: synth-eco eco-top report-route-eco
+
+$(TOP_ECO)/rtl.f: $(ECO)/design.json
+	mkdir -p $(TOP_ECO)
+	printf '%s\n' $(TOP_ECO_FILES) > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(TOP_ECO)/synth/car_top.v: $(TOP_ECO)/rtl.f $(TOP_SDC) $(TILE_LIB) $(PROJECT_DIR)/tools/synth.tcl
+	rm -rf $(TOP_ECO)/synth
+	cd $(PROJECT_DIR) && SYNTH_BLOCK_LIBS=$(TILE_LIB) $(call synthesize,car_top,$(TOP_ECO)/synth,$(TOP_SDC),$(TOP_ECO)/rtl.f) \
+	  > $(TOP_ECO)/synth.log 2>&1 || { tail -20 $(TOP_ECO)/synth.log; exit 1; }
+	python3 $(PROJECT_DIR)/scripts/cell_count.py --block car_tile $@ > $(TOP_ECO)/cell_count.txt
+	cat $(TOP_ECO)/cell_count.txt
+
+synth-eco: $(TOP_ECO)/synth/car_top.v
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.def $(PROJECT_DIR)/flow/car_top/eco_revision.tcl
+	rm -rf $(TOP_ECO_RESULTS)
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/eco_base.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/eco_base.sdc
+	$(TOP_FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/car_top/eco_revision.tcl \
+	  RUN_LOG_NAME_STEM=eco_revision > $(TOP_ECO)/eco.log 2>&1 || { tail -20 $(TOP_ECO)/eco.log; exit 1; }
+	cp $(TOP_ECO_RESULTS)/eco_base.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	grep -h "^eco_revision:" $(TOP_ECO)/eco.log
+
+$(TOP_ECO_RESULTS)/6_final.def: $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_FLOW_MAKE) FLOW_VARIANT=eco PRE_FINAL_REPORT_TCL=$(PROJECT_DIR)/flow/car_top/layer_rc.tcl do-6_report \
+	  > $(TOP_ECO)/final.log 2>&1 || { tail -20 $(TOP_ECO)/final.log; exit 1; }
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.def
+	test -f $(TILE_GDS) || { echo "no tile GDS at $(TILE_GDS)"; exit 1; }
+	$(TOP_FLOW_MAKE) FLOW_VARIANT=eco do-gds > $(TOP_ECO)/gds.log 2>&1 || { tail -20 $(TOP_ECO)/gds.log; exit 1; }
+
+eco-top: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO)/synth/car_top.v
+
+$(TOP_ECO)/route_summary.txt: $(TOP_ECO_RESULTS)/6_final.def $(PROJECT_DIR)/flow/car_top/route_report.tcl
+	ROUTE_OUT=$(TOP_ECO) MODE_SDCS="func=$(PROJECT_DIR)/constraints/car_top_func.sdc shift=$(PROJECT_DIR)/constraints/car_top_shift.sdc" \
+	  $(TOP_FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/car_top/route_report.tcl RUN_LOG_NAME_STEM=route_report \
+	  > $(TOP_ECO)/route_report.log 2>&1 || { tail -20 $(TOP_ECO)/route_report.log; exit 1; }
+	cat $@
+
+report-route-eco: $(TOP_ECO)/route_summary.txt
