@@ -1,4 +1,8 @@
 # car_tile, functional mode (times in ps, loads in fF)
+# This file serves the flow and sign-off, and it sources the sign-off command's
+# helper for the mean clock arrival. A user of the block reads the stand-alone
+# car_tile_func_ss.sdc and car_tile_func_ff.sdc of make handoff instead, which
+# hold every budget as a number and need no sign-off command.
 
 # core clock
 create_clock -name clk -period 1000 [get_ports clk]

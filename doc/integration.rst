@@ -315,6 +315,80 @@ The run name in the manifest is ``RUN`` on the make command line, by default
 the date and the short commit. The commit is marked ``-dirty`` when the
 checkout has changes.
 
+Spare cells and metal-only changes
+==================================
+
+Both levels carry spare cells from release 1.1 on, about 1% of their cells,
+so that a fault found after the base layers are made can be fixed in metal
+and via layers. The plan gives the mix and the reasons for it. Each group
+holds 35 cells and the tie-low cells that hold their inputs (four a group,
+seven in the top's register group). Positions are the groups' centres, in
+um from the level's south-west corner (run S3, ``scripts/spare_map.py`` on
+the routed DEFs).
+
+===========  =====  ================  ==========================================
+Group        Cells  Centre (x, y)     Beside
+===========  =====  ================  ==========================================
+tile mac0    39     37.0, 16.2        MAC array, south third
+tile mac1    39     35.9, 39.8        MAC array, middle third
+tile mac2    39     63.3, 75.2        MAC array, north third
+tile         39     21.9, 62.4        feature line buffer, west SRAM read path
+feature0
+tile         39     52.6, 76.0        feature line buffer, east SRAM read path
+feature1
+tile luma0   39     83.4, 97.9        luma line buffer read path
+tile map0    39     89.4, 10.4        map port
+tile         39     77.6, 19.5        output requantizer
+requant0
+top regs0    74     136.1, 252.0      register block, with 32 OA21 for the
+                                      local read data
+top          39     183.6, 227.4      map generator
+generator0
+top          39     179.1, 277.1      map generator
+generator1
+top          39     154.2, 135.0      crossbar
+crossbar0
+top          39     170.4, 179.8      crossbar
+crossbar1
+top          39     158.2, 40.8       stripe distributor
+distributor0
+top          39     125.7, 167.6      stripe distributor
+distributor1
+top merger0  39     198.3, 142.3      output merger
+===========  =====  ================  ==========================================
+
+The tile has 312 spare cells (32.3 um2) and the top 347 (35.7 um2). The
+tile's routed utilization is 62.4% with the spares and 62.2% without them,
+against the 56% of its synthesized cells. The top's die is 79.2% covered
+with or without them, tiles and banks included.
+
+Spare cells are named ``spare_GROUP_CELL_N``, their tie cells
+``spare_GROUP_tie_N`` and the tie nets ``spare_GROUP_low_N``. Every spare
+but the flops is dont_touch. A metal-only change on this block is made as
+release 1.1's was:
+
+#. Write the RTL and testbench change as a patch in ``eco/``, so that the
+   frozen RTL stays as it is and ``make`` still rebuilds the base.
+#. Write the change as a script on the routed base database, in its own
+   flow variant. It takes spares of the group nearest the logic, takes each
+   pin it wires off the tie net, and connects existing nets by name. It
+   destroys the wires of every net whose pins change between
+   ``global_route -start_incremental`` and ``-end_incremental`` and routes
+   them with ``detailed_route``, with the antenna cure off because it could
+   add cells. The final report then takes only the supply layers' RC, because
+   the tile clock branch's flavour trim of the base flow would swap cells.
+#. A spare flop gets its clock from the leaf net of the clock tree that
+   drives the nearest register of the same domain. It stays off the scan
+   chains unless the change also wires its ``SI``, ``SE`` and the next
+   stage's ``SI``.
+#. Give the change a sign-off configuration of its own with a ``[frozen]``
+   table that keeps base layers, pins and outline against the base DEF, and
+   sign-off's ``equiv`` against the patched RTL resynthesized.
+
+Release 1.1's change wired 40 spares of ``regs0`` and rerouted 113 nets
+(run S3's ECO stage). Sign-off's frozen check found no cell added, removed,
+moved or resized.
+
 Open items
 ==========
 

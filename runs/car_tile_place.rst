@@ -2,8 +2,9 @@
 car_tile: placement in the mirrorable outline
 =============================================
 
-We placed the tile again in an outline whose height keeps the pins of all
-four copies on the top's tracks. The height is fixed at 154.44 um, which is
+Run T2 placed the tile again, with the files that commit ``4d969b4`` holds,
+in an outline whose height keeps the pins of all four copies on the top's
+tracks. The height is fixed at 154.44 um, which is
 1.08 um past a multiple of 2.16 um, and the width follows from 56% utilization
 of the same netlist (27,703 cells, 8,479.5 um2 with scan twins and SRAMs).
 Every signal pin moved to M4, because M4 and M6 cannot both be on track in a

@@ -2,9 +2,9 @@
 car_tile: clock tree, routing and GDS
 =====================================
 
-We took the placed tile through the clock tree, routing, fill and the GDS
-merge with ``make ci-tile`` from an empty build folder, and then ran the full
-sign-off on the result. A second clean build gave a byte-identical
+Run T3 took the placed tile through the clock tree, routing, fill and the GDS
+merge with ``make ci-tile`` from an empty build folder, with the files that
+commit ``4d969b4`` holds, and then ran the full sign-off on the result. A second clean build gave a byte-identical
 ``6_final.def``, so the flow is repeatable from the committed files.
 
 The tree is built from ``BUFx12`` cells with the clock wires estimated on M5

@@ -14,10 +14,10 @@ the top's M7 to M9 straps above it::
 
 The largest currents ran in the M8 straps next to the bump columns, 4.6 mA
 in a strap, and M7 to M9 have 0.4 ohm a square. M8 and M9 cannot be drawn
-wider than 2 um, so we added straps instead. M7 now runs every 5.4 um
+wider than 2 um, so straps were added instead. M7 now runs every 5.4 um
 rather than 10.8 um, and M8 every 12.5 um rather than 25 um. M9 stays under
-the bump columns. We checked the change in a separate build with sign-off's
-power and ir checks before rebuilding the top with it.
+the bump columns. Sign-off's power and ir checks were run on the change in
+a separate build before the top was rebuilt with it.
 
 =================  ====================  ====================
 Rail               Before                After

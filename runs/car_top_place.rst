@@ -2,8 +2,9 @@
 car_top: scan and placement on the routed tile view
 ===================================================
 
-We synthesized and placed the top again once the tile's views had been
-written from its routed database (``insertion.txt`` from ``6_final``). The
+Run P2 synthesized and placed the top again, with the files that commit
+``d0053ad`` holds, once the tile's views had been written from its routed
+database (``insertion.txt`` from ``6_final``). The
 top now gets its own scan chains in the flow, and its flow SDC leaves
 ``scan_en`` and ``test_mode`` free. The die and column follow from the tile
 abstract by ``flow/car_top/outline.tcl`` and ``macros.tcl``, with no typed

@@ -2,8 +2,9 @@
 car_top: clock plan, routing, flat timing and the GDS
 =====================================================
 
-We took the placed top through the clock tree, repair at both corners,
-routing, fill and the GDS merge with ``make route-top gds-top``, on the
+Run P3 took the placed top through the clock tree, repair at both corners,
+routing, fill and the GDS merge with ``make route-top gds-top`` (files of
+commit ``d0053ad``), on the
 tile's views from its routed database. The tile's views give an insertion
 delay of 221.9 ps at SS and 123.4 ps at FF, more than twice the 85 ps that
 the plan expected.
@@ -24,11 +25,11 @@ register tree below it. After the tree:
 * ten ``BUFx12f`` stages at the ``axi_clk`` port bring that tree level with
   ``clk``, because the two clocks are timed as one.
 
-Our first routed run left the tile registers up to 35 ps ahead of the top's
+The first routed run left the tile registers up to 35 ps ahead of the top's
 at SS and 22 ps at FF, where the estimates at the tree stage had them within
 12 ps. Placement estimates price the tile branch some 40 ps slower than
-extraction does. We then trimmed the
-branch on a trial global route, which overshot by 20 ps the other way. The
+extraction does. A trim of the branch on a trial global route then
+overshot by 20 ps the other way. The
 final step now sets the threshold-voltage flavour of the four tile branch
 cells on the extracted layout, choosing from all 81 mixes the one with the
 smallest error against the skew windows of the port budgets (30 ps at SS,
@@ -135,7 +136,7 @@ What failed on the way
 ``gds-top`` first listed the tile's GDS as a make prerequisite. After an RTL
 change, make then rebuilt the tile's flow from synthesis and deleted the
 tile's routed database, until the run was stopped in the tile's clock tree
-stage. We rebuilt the tile with its own ``make final-tile``. Its placement
+stage. The tile was rebuilt with its own ``make final-tile``. Its placement
 came out identical to the one that the tile's sign-off had exported, and the
 recipe now only checks that the tile's GDS exists.
 

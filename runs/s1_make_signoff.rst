@@ -2,7 +2,7 @@
 S1: the whole rebuild and sign-off, from a clean checkout
 =========================================================
 
-We ran ``make signoff`` on a fresh clone of commit ``ef38db4`` with an empty
+Run S1 is ``make signoff`` on a fresh clone of commit ``ef38db4`` with an empty
 ``build/``, the flows at 6 threads and the sign-off command at 8. It rebuilt
 both levels from the RTL to GDS, ran the sign-off command at each level and
 then the project's own checks. All 15 steps passed in 79.7 minutes.

@@ -2,9 +2,9 @@
 S2: the recorded rebuild and sign-off of the final bench
 ==========================================================
 
-S2 is the run behind the README's figures and release 1.0. We ran ``make
-signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit ``a96ca9e`` with
-an empty ``build/``, the flows at 6 threads and the sign-off command at 8.
+S2 is the run behind the README's figures and release 1.0: ``make signoff
+SIGNOFF_FLAGS=--record`` on a fresh clone of commit ``a96ca9e`` with an empty
+``build/``, the flows at 6 threads and the sign-off command at 8.
 Against run S1 it carries the bench with twelve runs (three more control
 mutants answered, a 129-line picture, weights written in mid-picture), the
 hand-off with one standalone SDC a mode and corner, the full-picture
