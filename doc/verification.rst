@@ -141,7 +141,7 @@ Run                     Stimulus                        Covers
 ``workload``            one 3840 x 6 band, coded        sustained throughput with bursts of 8, the end
                         picture, 64 to 8 blocks         of a picture shorter than one CTU row, activity
                                                         for power
-``backpressure``        3840 x 8, random pixels,        random output back-pressure, bursts of 1 to 8,
+``backpressure``        3840 x 6, random pixels,        random output back-pressure, bursts of 1 to 8,
                         random reserved bits            input gaps from none to 97% in spells of 200 to
                                                         800 cycles, so tile receivers drain and refill,
                                                         reserved record bits ignored
@@ -153,14 +153,14 @@ Run                     Stimulus                        Covers
                                                         then records that arrive late and slowly
 ``two_pictures``        two 3840 x 6 pictures           back-to-back pictures, the second map in slot 1,
                                                         higher QP range in the second
-``bad_records``         two 3840 x 12 pictures,         all three drop rules, ``NEUTRAL`` fill with a
+``bad_records``         two 3840 x 9 pictures,          all three drop rules, ``NEUTRAL`` fill with a
                         ``NEUTRAL`` = ``0x907F8871``    non-default value, the new-picture rule,
                                                         ``STATUS.REC_DROP`` and ``DROPPED`` = 4
 ``full_range``          3840 x 8 ramp and flat fields   luma minus 512, bias folding, layer-1
                         at 0, 511, 512 and 1023         accumulator wrap, output clamps at 0 and 1023
 ``core_reset``          3840 x 8 cut by a core reset,   core reset in mid-traffic, full setup after it
                         then 3840 x 6                   with the ``dense`` weight set
-``axi_reset``           3840 x 8                        AXI reset in mid-traffic, the core keeps its
+``axi_reset``           3840 x 6                        AXI reset in mid-traffic, the core keeps its
                                                         configuration and finishes the picture
 ``registers``           3840 x 6 after the register     every register, every tile word with a pattern
                         tests                           and its complement, strobes, address and data
@@ -174,7 +174,7 @@ Run                     Stimulus                        Covers
 ``slot_reuse``          three 3840 x 6 pictures,        slots 0, 1 and 0 again without a reset, so the
                         random content in the second    generator waits for the tiles to free slot 0
                                                         with ``side_ready`` low
-``weights_midpicture``  3840 x 12, ``natural`` set,     weight, bias and shift writes during a picture,
+``weights_midpicture``  3840 x 9, ``natural`` set,      weight, bias and shift writes during a picture,
                         then every tile word of the     checked against the bound in the interface
                         ``dense`` set written after
                         three output lines a stripe
@@ -186,38 +186,55 @@ line whose last beat left before the first of the 56 writes must equal the
 model's output with the old set, and a line whose input line started after the
 last write response must equal the output with the new set. The lines in
 between are checked for ``sof`` and ``eol`` only, and every stripe must have
-lines of both kinds. With the committed definition, 11 lines come out with the old
-set, 24 with the new, and 13 lie in the window. Of the window's 12,480 pixels,
-1,020 equal the old output and 3,545 the new one, and the rest come from a
-mixture.
+lines of both kinds. With the committed definition, 11 lines come out with the
+old set, 12 with the new, and 13 lie in the window. Of the window's 12,480
+pixels, 1,027 equal the old output and 3,536 the new one, and the rest come
+from a mixture.
 
 ``HEIGHT`` is tested at both of its limits. Every six-line run uses the
 smallest height, and the full picture below the largest.
 
-The sign-off simulator took these wall times on the shared machine.
+The sign-off command runs the bench four runs at a time on the shared
+machine, so its wall times move with the load by up to a fifth. The table
+gives each run's simulated cycles and its wall time as the mean of three runs
+of ``signoff run signoff/car_top.toml --only design,bench -j 4``, measured on
+the working tree before and after the bench was shortened.
 
-======================  =======
-Run                     Seconds
-======================  =======
-``workload``                1.1
-``backpressure``            2.1
-``stall_map``               1.6
-``tall``                   16.1
-``two_pictures``            2.2
-``bad_records``             3.8
-``full_range``              1.7
-``core_reset``              1.6
-``axi_reset``               1.1
-``registers``               6.4
-``slot_reuse``              2.3
-``weights_midpicture``      2.6
-all 12                     42.5
-======================  =======
+======================  =========  ==========  ==========
+Run                     Cycles     Before (s)  After (s)
+======================  =========  ==========  ==========
+``workload``               47,969         1.1         1.0
+``backpressure``           62,573         1.8         1.3
+``stall_map``              61,183         1.4         1.1
+``tall``                  769,761        16.7        12.6
+``two_pictures``           94,481         2.4         1.7
+``bad_records``           129,663         3.5         2.2
+``full_range``             59,597         1.4         1.1
+``core_reset``             89,193         2.3         1.6
+``axi_reset``              48,119         1.4         0.9
+``registers``             332,933         7.1         5.1
+``slot_reuse``            141,631         3.0         2.8
+``weights_midpicture``     65,411         2.0         1.2
+all 12                  1,902,514        44.0        32.6
+======================  =========  ==========  ==========
 
-The total is 2.5 s over the bench's budget of 40 s. ``tall`` alone takes
-16 s, because the tiles need about 5,900 cycles a line and a picture needs 129
-lines to reach line 128. The 72-line ``tall`` took 11.4 s in the last sign-off
-run.
+The budget is 40 s for all runs together. Single sign-off runs gave 40 to 46 s
+before and 26 to 36 s after. Two runs take most of the time. ``tall`` needs 129
+lines to reach line 128, at about 5,900 cycles a line. ``registers`` spends
+262,144 cycles on the 65,536 dropped records that saturate ``DROPPED``, because
+the generator takes a record every four cycles.
+
+Most of the gain comes from the sampling of the pin checks. The testbench
+drives its pins at the falling edge of ``clk``, and the pin checks read them at
+the rising edge before the edge's own updates take effect, as an assertion
+would. They used to read them at a strobe three quarters into the cycle. That
+strobe was a third time step in every cycle, and the simulator evaluates the
+whole design at every step. In a trial build both sample points were compared
+in every cycle, in all twelve runs on the RTL and in four of them on the
+synthesized netlist, and they never differed. The rest comes from shorter
+pictures, 6 lines instead of 8 in ``backpressure`` and ``axi_reset``, and 9
+instead of 12 in ``bad_records`` and ``weights_midpicture``. Before the change
+these four runs took 385,806 cycles and now take 305,766.
 
 The weights are chosen to look like a trained filter. Layer 1 has a
 smoothing, two Sobel and a Laplacian kernel, layer 2 mixes them into
@@ -464,14 +481,13 @@ the real overhead near 6 steps a line. Utilization reaches 95% at 31, 32, 37,
 Limits
 ======
 
-The model gives no cycle counts, latencies or ready patterns, and the
-testbench checks those. No case file makes a framing error, so
-``STATUS.FRAME_ERR`` is left to directed tests. Weights change during a
-picture only in ``weights_midpicture``, where the lines in the window are not
-compared pixel by pixel, and the runs keep every shift at 8 or below (the self
-test covers larger ones). Slot reuse without a reset is covered by
-``slot_reuse`` and ``tall``. The tiles' line counters pass 128 only in
-``tall`` and the full picture, and only the full picture, which is outside CI,
-reaches 2160 lines. The sign-off runs take 2.5 s more than the bench's
-budget of 40 s. The case files depend on NumPy's PCG64 streams and are regenerated
-by ``make``, never committed.
+The model gives no cycle counts, latencies or ready patterns, and the testbench
+checks those. No case file makes a framing error, so ``STATUS.FRAME_ERR`` is
+left to directed tests. Weights change during a picture only in
+``weights_midpicture``, where the lines in the window are not compared pixel by
+pixel, and the runs keep every shift at 8 or below (the self test covers larger
+ones). Slot reuse without a reset is covered by ``slot_reuse`` and ``tall``.
+The tiles' line counters pass 128 only in ``tall`` and the full picture, and
+only the full picture, which is outside CI, reaches 2160 lines. The case files
+depend on NumPy's PCG64 streams and are regenerated by ``make``, never
+committed.

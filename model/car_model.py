@@ -39,6 +39,9 @@ POISON = 0xDEADBEEF
 CTRL = 0x000
 HEIGHT = 0x008
 NEUTRAL = 0x00C
+# REVISION exists from release 1.1 on, and release 1.0 reads 0x014 as unmapped
+REVISION = 0x014
+REVISION_1_1 = 0x01000101
 LUT_BASE = 0x100
 TILE_CFG_BASE = 0x200
 CFG_BIAS1 = 0x30

@@ -1,6 +1,6 @@
 // Handshake, reset-window and unknown-value checks at the pins of car_top
 module car_tb_pin_checks (
-  input  logic        sample_clk,
+  input  logic        clk,
   input  logic        axi_clk,
   input  logic        rst_n,
   input  logic        axi_rst_n,
@@ -85,8 +85,9 @@ module car_tb_pin_checks (
     return (a < b) ? a : b;
   endfunction
 
-  // Core domain, sampled before every rising edge of clk
-  always @(posedge sample_clk) begin
+  // Core domain, sampled at every rising edge of clk. Every pin is read before
+  // the edge updates it, as it stood during the cycle.
+  always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
       core_low++;
       core_high = 0;
@@ -135,99 +136,99 @@ module car_tb_pin_checks (
       if (pix_out_valid === 1'b1 && $isunknown({pix_out_sof, pix_out_eol, pix_out_stripe, pix_out_data}))
         flag("unknown value on a valid output beat");
     end
+  end
 
-    // AXI domain, when the coming clk edge is also an axi_clk edge
-    if (axi_clk === 1'b0) begin
-      if (axi_rst_n !== 1'b1) begin
-        axi_low++;
-        axi_high = 0;
-      end else begin
-        if (axi_low > 0)
-          axi_low_run = axi_low;
-        axi_low = 0;
-        axi_high++;
-      end
-      if (rst_n !== 1'b1) begin
-        core_axi_low++;
-        core_axi_high = 0;
-      end else begin
-        if (core_axi_low > 0)
-          core_axi_low_run = core_axi_low;
-        core_axi_low = 0;
-        core_axi_high++;
-      end
-      axi_window = (axi_rst_n !== 1'b1 && axi_low >= 4) || (axi_rst_n === 1'b1 && axi_high <= 3 && axi_low_run >= 4);
-      core_axi_window = (rst_n !== 1'b1 && core_axi_low >= 4) || (rst_n === 1'b1 && core_axi_high <= 3 && core_axi_low_run >= 4);
-      if (axi_low >= 4)
-        axi_acted = 1'b1;
+  // AXI domain, sampled at every rising edge of axi_clk
+  always @(posedge axi_clk) begin
+    if (axi_rst_n !== 1'b1) begin
+      axi_low++;
+      axi_high = 0;
+    end else begin
+      if (axi_low > 0)
+        axi_low_run = axi_low;
+      axi_low = 0;
+      axi_high++;
+    end
+    if (rst_n !== 1'b1) begin
+      core_axi_low++;
+      core_axi_high = 0;
+    end else begin
+      if (core_axi_low > 0)
+        core_axi_low_run = core_axi_low;
+      core_axi_low = 0;
+      core_axi_high++;
+    end
+    axi_window = (axi_rst_n !== 1'b1 && axi_low >= 4) || (axi_rst_n === 1'b1 && axi_high <= 3 && axi_low_run >= 4);
+    core_axi_window = (rst_n !== 1'b1 && core_axi_low >= 4) || (rst_n === 1'b1 && core_axi_high <= 3 && core_axi_low_run >= 4);
+    if (axi_low >= 4)
+      axi_acted = 1'b1;
 
-      aw_fire = axi_awvalid === 1'b1 && axi_awready === 1'b1;
-      w_fire = axi_wvalid === 1'b1 && axi_wready === 1'b1;
-      b_fire = axi_bvalid === 1'b1 && axi_bready === 1'b1;
-      ar_fire = axi_arvalid === 1'b1 && axi_arready === 1'b1;
-      r_fire = axi_rvalid === 1'b1 && axi_rready === 1'b1;
+    aw_fire = axi_awvalid === 1'b1 && axi_awready === 1'b1;
+    w_fire = axi_wvalid === 1'b1 && axi_wready === 1'b1;
+    b_fire = axi_bvalid === 1'b1 && axi_bready === 1'b1;
+    ar_fire = axi_arvalid === 1'b1 && axi_arready === 1'b1;
+    r_fire = axi_rvalid === 1'b1 && axi_rready === 1'b1;
 
-      // request channels closed in either reset window
-      if (axi_window || core_axi_window) begin
-        if (aw_fire || w_fire || ar_fire)
-          flag($sformatf("AXI request handshake inside a reset window (aw %b w %b ar %b)", aw_fire, w_fire, ar_fire));
-      end
-      if (core_axi_window && axi_acted && {axi_awready, axi_wready, axi_arready} !== 3'b000)
-        flag("AXI readies not low while the core is in reset");
+    // request channels closed in either reset window
+    if (axi_window || core_axi_window) begin
+      if (aw_fire || w_fire || ar_fire)
+        flag($sformatf("AXI request handshake inside a reset window (aw %b w %b ar %b)", aw_fire, w_fire, ar_fire));
+    end
+    if (core_axi_window && axi_acted && {axi_awready, axi_wready, axi_arready} !== 3'b000)
+      flag("AXI readies not low while the core is in reset");
 
-      // The slave keeps answering during a core reset, so only an AXI reset
-      // closes the response channels.
-      if (axi_window && (b_fire || r_fire))
-        flag("AXI response handshake inside the AXI reset window");
+    // The slave keeps answering during a core reset, so only an AXI reset
+    // closes the response channels.
+    if (axi_window && (b_fire || r_fire))
+      flag("AXI response handshake inside the AXI reset window");
 
-      // Every response must answer an accepted access. An AXI reset drops what
-      // the slave owes.
-      if (axi_rst_n !== 1'b1 && axi_low == 4) begin
-        aw_count = 0;
-        w_count = 0;
-        b_count = 0;
-        ar_count = 0;
-        r_count = 0;
-      end
-      if (b_fire && axi_acted) begin
-        if (b_count >= smaller(aw_count, w_count))
-          flag("write response without an outstanding write");
-        b_count++;
-      end
-      if (r_fire && axi_acted) begin
-        if (r_count >= ar_count)
-          flag("read response without an outstanding read");
-        r_count++;
-      end
-      if (aw_fire)
-        aw_count++;
-      if (w_fire)
-        w_count++;
-      if (ar_fire)
-        ar_count++;
+    // Every response must answer an accepted access. An AXI reset drops what
+    // the slave owes.
+    if (axi_rst_n !== 1'b1 && axi_low == 4) begin
+      aw_count = 0;
+      w_count = 0;
+      b_count = 0;
+      ar_count = 0;
+      r_count = 0;
+    end
+    if (b_fire && axi_acted) begin
+      if (b_count >= smaller(aw_count, w_count))
+        flag("write response without an outstanding write");
+      b_count++;
+    end
+    if (r_fire && axi_acted) begin
+      if (r_count >= ar_count)
+        flag("read response without an outstanding read");
+      r_count++;
+    end
+    if (aw_fire)
+      aw_count++;
+    if (w_fire)
+      w_count++;
+    if (ar_fire)
+      ar_count++;
 
-      // responses held until taken
-      if (b_hold && !axi_window) begin
-        if (axi_bvalid !== 1'b1 || axi_bresp !== b_held)
-          flag("write response changed before the handshake");
-      end
-      if (r_hold && !axi_window) begin
-        if (axi_rvalid !== 1'b1 || {axi_rresp, axi_rdata} !== r_held)
-          flag("read response changed before the handshake");
-      end
-      b_hold = axi_acted && (axi_bvalid === 1'b1) && (axi_bready !== 1'b1) && !axi_window;
-      b_held = axi_bresp;
-      r_hold = axi_acted && (axi_rvalid === 1'b1) && (axi_rready !== 1'b1) && !axi_window;
-      r_held = {axi_rresp, axi_rdata};
+    // responses held until taken
+    if (b_hold && !axi_window) begin
+      if (axi_bvalid !== 1'b1 || axi_bresp !== b_held)
+        flag("write response changed before the handshake");
+    end
+    if (r_hold && !axi_window) begin
+      if (axi_rvalid !== 1'b1 || {axi_rresp, axi_rdata} !== r_held)
+        flag("read response changed before the handshake");
+    end
+    b_hold = axi_acted && (axi_bvalid === 1'b1) && (axi_bready !== 1'b1) && !axi_window;
+    b_held = axi_bresp;
+    r_hold = axi_acted && (axi_rvalid === 1'b1) && (axi_rready !== 1'b1) && !axi_window;
+    r_held = {axi_rresp, axi_rdata};
 
-      if (axi_acted) begin
-        if ($isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))
-          flag("unknown value on an AXI ready or valid");
-        if (axi_bvalid === 1'b1 && $isunknown(axi_bresp))
-          flag("unknown value on axi_bresp");
-        if (axi_rvalid === 1'b1 && $isunknown({axi_rresp, axi_rdata}))
-          flag("unknown value on axi_rdata or axi_rresp");
-      end
+    if (axi_acted) begin
+      if ($isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))
+        flag("unknown value on an AXI ready or valid");
+      if (axi_bvalid === 1'b1 && $isunknown(axi_bresp))
+        flag("unknown value on axi_bresp");
+      if (axi_rvalid === 1'b1 && $isunknown({axi_rresp, axi_rdata}))
+        flag("unknown value on axi_rdata or axi_rresp");
     end
   end
 

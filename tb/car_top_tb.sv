@@ -36,7 +36,6 @@ module car_top_tb;
   real period_ns = 1.0;
   logic clk = 1'b0;
   logic axi_clk = 1'b0;
-  logic sample_clk = 1'b0;
   logic rst_n = 1'b0;
   logic axi_rst_n = 1'b0;
   int cycle = 0;
@@ -124,7 +123,7 @@ module car_top_tb;
   int pin_errors;
 
   car_tb_pin_checks checks (
-    .sample_clk     (sample_clk),
+    .clk            (clk),
     .axi_clk        (axi_clk),
     .rst_n          (rst_n),
     .axi_rst_n      (axi_rst_n),
@@ -231,35 +230,31 @@ module car_top_tb;
     return error_count + pin_errors > ERROR_LIMIT;
   endfunction
 
-  // clk rises at the start of each period and the sample strobe three quarters
-  // in, when every pin has settled for the coming edge. axi_clk toggles with
-  // every rise of clk.
+  // clk rises at the start of each period and axi_clk toggles with every rise
+  // of clk. The pin checks sample at the rising edges, before the edge's own
+  // updates. A separate sample strobe would add a third time step to every
+  // cycle, and with it about a third more run time.
   initial begin
     int period_ps;
-    int quarter_ps;
-    real quarter;
-    real last;
+    real high;
+    real low;
 
     if ($value$plusargs("period_ns=%f", period_ns))
       $display("clk period %0.3f ns", period_ns);
     period_ps = int'(period_ns * 1000.0);
-    quarter_ps = period_ps / 4;
-    quarter = quarter_ps / 1000.0;
-    last = (period_ps - 3 * quarter_ps) / 1000.0;
+    high = (period_ps / 2) / 1000.0;
+    low = (period_ps - period_ps / 2) / 1000.0;
 
-    #(2.0 * quarter);
+    #(high);
     forever begin
       clk = 1'b1;
       axi_clk = ~axi_clk;
       cycle++;
       if (axi_clk)
         axi_edges++;
-      sample_clk = 1'b0;
-      #(2.0 * quarter);
+      #(high);
       clk = 1'b0;
-      #(quarter);
-      sample_clk = 1'b1;
-      #(last);
+      #(low);
     end
   end
 
