@@ -42,6 +42,9 @@ step tile-flow make ci-tile
 # top netlist through placement and its early sign-off
 step top-flow make ci-top
 
+# release 1.1's RTL and testbench, patched from eco/
+step eco-function bash -c "make eco-sources && signoff run signoff/car_top_eco.toml --only design,bench -j 4 --out build/signoff/ci_eco"
+
 echo "== signoff-top-function: waiting"
 if wait "$top_function"; then
   passed=$((passed + 1))
