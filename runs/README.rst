@@ -121,6 +121,33 @@ the tiles out. Each record gives the paths, the cause and the fix.
      - 0
      - 17,702
      - `s2_make_signoff.rst`_
+   * - E1
+     - car_top
+     - spares, base and ECO routed; AO21 before the local read data registers
+     - -8.5 / -16.2 (base +61.1)
+     - +8.5 (FF)
+     - 0
+     - 0 router markers
+     - 17,793
+     - `e1_revision_eco.rst`_
+   * - E2
+     - car_top
+     - as E1, register group at the local read data registers
+     - -58.9 / -208.0 (base +17.7)
+     - +8.5 (FF)
+     - 0
+     - 0 router markers
+     - 17,800
+     - `e1_revision_eco.rst`_
+   * - E3
+     - car_top
+     - spares, base and ECO routed; OA21 after the local read data registers
+     - 0 / 0 (+49.6) (base +49.5)
+     - +8.7 (FF)
+     - 0
+     - 0 router markers
+     - 17,758
+     - `e1_revision_eco.rst`_
 
 .. _t1_tile_place.rst: t1_tile_place.rst
 .. _p1_top_place.rst: p1_top_place.rst
@@ -131,6 +158,7 @@ the tiles out. Each record gives the paths, the cause and the fix.
 .. _car_top_ir.rst: car_top_ir.rst
 .. _s1_make_signoff.rst: s1_make_signoff.rst
 .. _s2_make_signoff.rst: s2_make_signoff.rst
+.. _e1_revision_eco.rst: e1_revision_eco.rst
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run at each
 level, which the sign-off command's ``record`` check compares against.
