@@ -27,17 +27,39 @@ EQ_LIB_FILES := $(foreach vt,R L SL,$(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_*_$(vt)
 EQ_LIBS      := $(foreach lib,$(EQ_LIB_FILES),--lib $(lib))
 
 # Equivalence of a netlist with the RTL: top, RTL file list, netlist, work
-# folder. The checker refuses linked paths and inputs in its own folder, so it
-# runs in the real folder with its inputs in in/. Scan outputs leave both sides
-# and scan_en is held low, so the proof covers functional mode.
-define equivalence
+# folder, job file, synthesis folder of the same RTL, block libraries.
+# The checker refuses linked paths and inputs in its own folder, so it runs in
+# the real folder with its inputs in in/. Scan outputs leave both sides and the
+# job holds scan_en low, so the proof covers functional mode. Block libraries
+# are read on both sides, so each block is a cell compared at its pins.
+# The synthesis stages and the register names only guide the search, because
+# the job pairs registers by behaviour. A stale hint can stop a proof but never
+# pass a wrong netlist. A spare flop that an ECO wired takes its register's
+# name in the copy of the netlist, since the search did not pair it alone.
+define equivalence_job
+test -f $(3) || { echo "equivalence: no netlist $(3)"; exit 1; }
+test -d $(6)/stages || { echo "equivalence: no synthesis stages in $(6)"; exit 1; }
 rm -rf $(4) && mkdir -p $(4)/in
-$(SYNTH) ref --top $(1) $(EQ_LIBS) --remove-port scan_out -f $(2) -o $(4)/in/ref.v > $(4)/ref.log 2>&1
+cd $(PROJECT_DIR) && $(SYNTH) ref --top $(1) $(EQ_LIBS) $(foreach lib,$(7),--lib $(lib)) --remove-port scan_out \
+  -f $(2) -o $(4)/in/ref.v > $(4)/ref.log 2>&1 || { tail -20 $(4)/ref.log; exit 1; }
 python3 $(PROJECT_DIR)/scripts/strip_port.py scan_out $(3) $(4)/in/net.v
-sed -e 's|@TOP@|$(1)|g' $(PROJECT_DIR)/tools/eqcheck_job.yaml > $(4)/in/job.yaml
-for lib in $(EQ_LIB_FILES); do echo "  - '$$lib'" >> $(4)/in/job.yaml; done
-cd $$(realpath $(4)) && $(EQCHECK) --config in/job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+python3 $(PROJECT_DIR)/scripts/name_spare_registers.py $(4)/in/net.v $(6)/$(1).registers.tsv
+cp -r $(6)/stages $(4)/in/stages
+sed -e 's|@TOP@|$(1)|g' -e 's|@THREADS@|$(EQ_THREADS)|g' $(5) > $(4)/in/job.yaml
+for lib in $(EQ_LIB_FILES) $(7); do echo "  - '$$lib'" >> $(4)/in/job.yaml; done
+cd $$(realpath $(4)) && $(EQCHECK) --config in/job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
+  echo "eqcheck exit $$status"; exit $$status
 endef
+
+EQ_THREADS ?= $(THREADS)
+
+# a tile, flat but for its SRAMs: top, RTL file list, netlist, work folder,
+# synthesis folder
+equivalence_tile = $(call equivalence_job,$(1),$(2),$(3),$(4),$(PROJECT_DIR)/tools/eqcheck_job.yaml,$(5),)
+
+# The top with its hardened blocks: the same, then the blocks' libraries.
+# Without the synthesis stages the routed top ended with no answer.
+equivalence_top = $(call equivalence_job,$(1),$(2),$(3),$(4),$(PROJECT_DIR)/tools/eqcheck_top.yaml,$(5),$(6))
 
 # one Tcl script in the router: script, then environment settings
 define pnr_script
