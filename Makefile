@@ -8,7 +8,7 @@ export FLOW_HOME
 include $(PROJECT_DIR)/tools/tools.mk
 
 .PHONY: help ci synth-tile place-tile report-tile image-tile sdc-tile sdc-one-tile equiv-tile early-tile \
-        check-tile check-bad ci-tile clean-tile views-tile cts-tile route-tile final-tile image-route-tile report-route-tile
+        equiv-route-tile check-tile check-bad ci-tile clean-tile views-tile cts-tile route-tile final-tile image-route-tile report-route-tile
 
 help:
 	@echo "make ci           every CI step of every level"
@@ -18,6 +18,7 @@ help:
 	@echo "make image-tile   picture of the placed tile"
 	@echo "make sdc-tile     each mode's SDC against the placed tile"
 	@echo "make equiv-tile   placed netlist against the RTL"
+	@echo "make equiv-route-tile  routed netlist against the RTL"
 	@echo "make early-tile   signoff --early on the placed DEF"
 	@echo "make check-tile   floorplan, scan and SLVT checks on the placed tile"
 	@echo "make check-bad    the same checks must fail on tests/bad"
@@ -197,7 +198,11 @@ views-tile: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb $(TILE_VIEW_SDC) $(PROJECT_DI
 	cat $(TILE_VIEWS)/READY
 
 equiv-tile: $(TILE)/placed.def
-	$(call equivalence,car_tile,$(TILE)/rtl.f,$(TILE)/placed.v,$(TILE)/equiv)
+	$(call equivalence_tile,car_tile,$(TILE)/rtl.f,$(TILE)/placed.v,$(TILE)/equiv,$(TILE)/synth)
+
+# The routed netlist is taken as it stands, so that the proof rebuilds nothing.
+equiv-route-tile: $(TILE)/rtl.f
+	$(call equivalence_tile,car_tile,$(TILE)/rtl.f,$(TILE_RESULTS)/6_final.v,$(TILE)/equiv_route,$(TILE)/synth)
 
 early-tile: $(TILE)/placed.def
 	cd $(PROJECT_DIR) && signoff run signoff/car_tile.toml --early $(TILE)/placed.def

@@ -437,6 +437,84 @@ The scan check passes on the placed and on the routed tile (chains of 1649,
 1648, 1648 and 1648 flops), and on the placed top with the routed tile inside
 it (chains 16 to 18 of 2958 flops and chain 19 of 147).
 
+Equivalence
+===========
+
+Six proofs cover the netlists of both levels. Two are checks of the sign-off
+command, and four belong to the flow and run the equivalence checker through
+``tools/tools.mk``.
+
+=========================  ==================================  =====================================  ===============
+Proof                      Netlist                             Compared with                          Run by
+=========================  ==================================  =====================================  ===============
+sign-off ``equiv``         final netlist of the level          synthesized netlist (``files.synth``)  ``make signoff``
+sign-off ``rtl``           final netlist of the level          RTL of the design description          ``make signoff``
+``make equiv-tile``        placed tile                         tile RTL                               CI
+``make equiv-route-tile``  routed tile (``base/6_final.v``)    tile RTL                               ``make signoff``
+``make equiv-route-top``   routed top (``base/6_final.v``)     top RTL, tiles at their pins           ``make signoff``
+``make equiv-eco``         ECO top (``eco/6_final.v``)         release 1.1 RTL in ``build/eco/src``   ``make signoff``
+=========================  ==================================  =====================================  ===============
+
+Sign-off pairs registers by name. A point that its ``rtl`` check cannot decide
+rests on 64 random runs of 20,000 cycles, and the report says so in a note.
+In run S2 this held for 535 of the tile's 20,375 compare points, all of them
+bits of the multiplier products (``u_mac.g_column[*].u_column.product``).
+The flow's proofs leave nothing to random runs, so they are the full proof of
+the multipliers.
+
+The flow's proofs hold ``scan_en`` at 0 and take ``scan_out`` off both sides,
+so they cover functional mode, and the scan chains are left to the scan shift
+check. The top also holds ``test_mode`` at 0, as ``car_top_func.sdc`` does.
+The checker pairs registers by their behaviour, lets the RTL power up in any
+state, and compares the SRAMs at their pins. At the top the four tiles are
+compared at their pins as well, because the tile's slow timing view is read
+for both sides. With two clocks the checker's guard against pulses on clocks
+and resets is turned off, so the top's proofs do not look for glitches or
+check the paths between ``clk`` and ``axi_clk``. Sign-off's crossings check
+covers those paths.
+
+Each proof is guided by the stages of a synthesis of the same RTL, which for
+the ECO is ``build/car_top_eco/synth``. The checker does not trust them, so
+stages that no longer fit can slow or stop a proof but never pass a wrong
+netlist. Without them the routed top took 8 minutes to end without an answer
+(exit 2). The budget is 900 s and
+10 GB, and a proof that runs out of either ends with exit 2. Only exit 0
+passes.
+
+The spare cells are tied and drive nothing. The checker sets the unloaded
+spare flops aside as registers without a partner, and the spare gates reach no
+compare point, so the spares need no setting and no cell is left out by its
+name. A spare that the ECO wires is compared like any other cell. Note that
+the checker did not pair the ECO's select flop (``spare_regs0_SDFHx1_31``)
+with ``u_regs.select_revision`` by itself. ``scripts/name_spare_registers.py``
+therefore renames a wired spare flop, in the checker's copy of the netlist,
+after the register that the synthesis keeps and the netlist lacks. It does so
+only when there is exactly one of each. A name only guides the checker, so a
+wrong one cannot pass a wrong netlist. Without the new name the ECO proof
+ended after 8 minutes with no answer (exit 2).
+
+These results are from the layouts with spare cells (16 spare flops at each
+level), at 4 threads. The times are those of the whole make target.
+
+=========================  =====================  ========
+Proof                      Result                 Time (s)
+=========================  =====================  ========
+``make equiv-route-tile``  equivalent, exit 0     8
+``make equiv-route-top``   equivalent, exit 0     8
+``make equiv-eco``         equivalent, exit 0     8
+=========================  =====================  ========
+
+The proofs were seen to fail on these inputs:
+
+=========================  ===============================================  ==============================
+Proof                      Bad input                                        Result
+=========================  ===============================================  ==============================
+``make equiv-route-tile``  routed tile with pins ``A1`` and ``B`` of one    not equivalent at
+                           AO21 swapped                                     ``cfg_rdata[0]``, exit 1
+``make equiv-eco``         routed base top, which has no REVISION register  not equivalent at
+                                                                            ``axi_rdata[0]``, exit 1
+=========================  ===============================================  ==============================
+
 Model self test
 ===============
 

@@ -280,3 +280,14 @@ $(TOP_ECO)/route_summary.txt: $(TOP_ECO_RESULTS)/6_final.def $(PROJECT_DIR)/flow
 	cat $@
 
 report-route-eco: $(TOP_ECO)/route_summary.txt
+
+# Equivalence of the routed top and of the ECO with their RTL
+# The tiles are compared at their pins, as cells of their slow view. Both
+# netlists are taken as they stand, so that a proof rebuilds no layout.
+.PHONY: equiv-route-top equiv-eco
+
+equiv-route-top: $(TOP)/rtl.f
+	$(call equivalence_top,car_top,$(TOP)/rtl.f,$(TOP_RESULTS)/6_final.v,$(TOP)/equiv_route,$(TOP)/synth,$(TILE_LIB))
+
+equiv-eco: $(TOP_ECO)/rtl.f
+	$(call equivalence_top,car_top,$(TOP_ECO)/rtl.f,$(TOP_ECO_RESULTS)/6_final.v,$(TOP)/equiv_eco,$(TOP_ECO)/synth,$(TILE_LIB))
