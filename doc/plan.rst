@@ -542,9 +542,10 @@ routed base top and wires the register group's spares: a decode of word
 one OA21 on the output of each of the 32 local read data registers. The OA21
 ORs the bit's REVISION value into the data on its way to the read data
 register, with a tie-high or tie-low spare as the value. The path into the
-local read data register is among the top's longest, so the change is made behind the register,
-where the path to the read data register has most of a cycle to spare. The
-scan chain keeps the register's own output. Only the nets whose pins change
+local read data register is among the top's longest, so the change is made
+behind that register, where the path to the read data register has most of a
+cycle to spare (run record E1 to E3). The scan chain keeps the register's
+own output. Only the nets whose pins change
 are rerouted, and the result is a flow variant of its own
 (``results/.../car_top/eco``) with its own sign-off configuration.
 
