@@ -64,6 +64,18 @@ foreach name $::macro_clock_pins {
   $pin connect $best
   puts [format "clock_macros: %s/clk on %s, %.1f um from its driver" $name [$best getName] \
     [expr {double($best_distance) / $dbu}]]
+
+  # A bank's clock pin loads its leaf like a dozen registers. In run S3 that
+  # took the clock-pin slew of those leaves to 64 ps at the typical corner,
+  # over sign-off's 60 ps, so the leaf's driver gets the root's cell size.
+  foreach iterm [$best getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[[$driver getMaster] getName] ne "BUFx16f_ASAP7_75t_R"} {
+      puts "clock_macros: [$driver getName] from [[$driver getMaster] getName] to BUFx16f for the bank's load"
+      $driver swapMaster [$db findMaster BUFx16f_ASAP7_75t_R]
+    }
+  }
 }
 
 # Takes a delay stage out again and joins its loads to its input net
