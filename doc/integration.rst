@@ -323,39 +323,29 @@ so that a fault found after the base layers are made can be fixed in metal
 and via layers. The plan gives the mix and the reasons for it. Each group
 holds 35 cells and the tie-low cells that hold their inputs (four a group,
 seven in the top's register group). Positions are the groups' centres, in
-um from the level's south-west corner (run S3, ``scripts/spare_map.py`` on
+um from the level's south-west corner (run S4, ``scripts/spare_map.py`` on
 the routed DEFs).
 
-===========  =====  ================  ==========================================
-Group        Cells  Centre (x, y)     Beside
-===========  =====  ================  ==========================================
-tile mac0    39     37.0, 16.2        MAC array, south third
-tile mac1    39     35.9, 39.8        MAC array, middle third
-tile mac2    39     63.3, 75.2        MAC array, north third
-tile         39     21.9, 62.4        feature line buffer, west SRAM read path
-feature0
-tile         39     52.6, 76.0        feature line buffer, east SRAM read path
-feature1
-tile luma0   39     83.4, 97.9        luma line buffer read path
-tile map0    39     89.4, 10.4        map port
-tile         39     77.6, 19.5        output requantizer
-requant0
-top regs0    74     136.1, 252.0      register block, with 32 OA21 for the
-                                      local read data
-top          39     183.6, 227.4      map generator
-generator0
-top          39     179.1, 277.1      map generator
-generator1
-top          39     154.2, 135.0      crossbar
-crossbar0
-top          39     170.4, 179.8      crossbar
-crossbar1
-top          39     158.2, 40.8       stripe distributor
-distributor0
-top          39     125.7, 167.6      stripe distributor
-distributor1
-top merger0  39     198.3, 142.3      output merger
-===========  =====  ================  ==========================================
+================  =====  =============  ====================================================
+Group             Cells  Centre (x, y)  Beside
+================  =====  =============  ====================================================
+tile mac0         39     37.0, 16.2     MAC array, south third
+tile mac1         39     35.9, 39.8     MAC array, middle third
+tile mac2         39     63.3, 75.2     MAC array, north third
+tile feature0     39     21.9, 62.4     feature line buffer, west SRAM read path
+tile feature1     39     52.6, 76.0     feature line buffer, east SRAM read path
+tile luma0        39     83.4, 97.9     luma line buffer read path
+tile map0         39     89.4, 10.4     map port
+tile requant0     39     77.6, 19.5     output requantizer
+top regs0         74     136.2, 252.0   register block, with 32 OA21 for the local read data
+top generator0    39     183.6, 227.4   map generator
+top generator1    39     179.1, 277.1   map generator
+top crossbar0     39     154.2, 135.0   crossbar
+top crossbar1     39     170.4, 179.8   crossbar
+top distributor0  39     158.2, 40.8    stripe distributor
+top distributor1  39     125.7, 167.6   stripe distributor
+top merger0       39     198.2, 142.3   output merger
+================  =====  =============  ====================================================
 
 The tile has 312 spare cells (32.3 um2) and the top 347 (35.7 um2). The
 tile's routed utilization is 62.4% with the spares and 62.2% without them,
@@ -385,9 +375,11 @@ release 1.1's was:
    table that keeps base layers, pins and outline against the base DEF, and
    sign-off's ``equiv`` against the patched RTL resynthesized.
 
-Release 1.1's change wired 40 spares of ``regs0`` and rerouted 113 nets
-(run S3's ECO stage). Sign-off's frozen check found no cell added, removed,
-moved or resized.
+Release 1.1's change wired 40 spares of ``regs0`` and rerouted 108 nets
+(run S4's ECO stage). Sign-off's frozen check found the base layers, pins,
+outline and the M8, V8 and M9 layers unchanged, with no cell removed, moved
+or resized. Its cells_added figure of 2 matches the tie-high and tie-low
+spares that the change wired, which had no connection at all in the base.
 
 Open items
 ==========

@@ -431,10 +431,10 @@ scan shift             tile netlist with the buffer on ``scan_out[0]``         c
                        replaced by an inverter                                 bits, exit 1
 scan shift             chain list with one flop left out of chain 2            bit 0 of chain 2 unknown
                                                                                at 1647 edges, exit 1
-tile spare flops       DEF with a spare flop whose ``D`` is on a functional    ``FAIL spare flops off the
-(``check-bad``)        net (``tests/bad/spare_flop_untied``)                   chains``, exit 1
-top spare flops        placed top with a spare flop of ``regs0`` added to      ``FAIL 16 spare flops off
-                       chain 19 in its chain list                              the chains``, exit 2
+tile spare flops       DEF with a spare flop whose ``D`` is on a functional    spare flops off the chains
+(``check-bad``)        net (``tests/bad/spare_flop_untied``)                   fails, exit 1
+top spare flops        placed top with a spare flop of ``regs0`` added to      spare flops off the chains
+                       chain 19 in its chain list                              fails, exit 2
 REVISION test          release 1.1 testbench on release 1.0's RTL              ``registers`` reads 0 at
                                                                                0x014, exit 1
 =====================  ======================================================  ==========================

@@ -40,13 +40,13 @@ including the register's own hold path. The script now moves only the loads
 whose logic cone reaches ``core_rdata``, and looks through a buffer that the
 scan chain shares.
 
-======  ==============================  ==============  ==============  ======
-Run     Change                          Base setup (ps) ECO setup (ps)  Hold
-======  ==============================  ==============  ==============  ======
-E1      AO21 before ``local_rdata``     +61.1           -8.5            +8.5
-E2      same, group at ``local_rdata``  +17.7           -58.9           +8.5
-E3      OA21 after ``local_rdata``      +49.5           +49.6           +8.7
-======  ==============================  ==============  ==============  ======
+======  ==============================  ===============  ==============  ======
+Run     Change                          Base setup (ps)  ECO setup (ps)  Hold
+======  ==============================  ===============  ==============  ======
+E1      AO21 before ``local_rdata``     +61.1            -8.5            +8.5
+E2      same, group at ``local_rdata``  +17.7            -58.9           +8.5
+E3      OA21 after ``local_rdata``      +49.5            +49.6           +8.7
+======  ==============================  ===============  ==============  ======
 
 E3 wired 40 spare cells of ``regs0`` and rerouted 110 nets with no router
 marker. Sign-off's frozen, equiv, rtl and structure checks passed on it with
