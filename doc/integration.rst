@@ -49,16 +49,16 @@ Pin          Functional      Scan shift    Source
 ===========  ==============  ============  ===================================
 
 The block times every path between ``clk`` and ``axi_clk`` as synchronous,
-so the two must reach its pins in phase. The paths between them keep 43.0 ps
-of hold slack at the fast corner (``clk`` to ``axi_clk``, 59.7 ps the other
-way) and over 300 ps of setup slack at the slow corner in run S2's flat
+so the two must reach its pins in phase. The paths between them keep 43.1 ps
+of hold slack at the fast corner (``clk`` to ``axi_clk``, 57.4 ps the other
+way) and over 400 ps of setup slack at the slow corner in run S4's flat
 timing, so the SoC's tree
 must deliver each rising edge of ``axi_clk`` within 40 ps of the matching
 edge of ``clk``. Both clocks must run whenever a reset is asserted or
 released, because every reset inside the block acts on a clock edge.
 
 The block's own tree delays each clock from its pin to the registers by the
-mean arrival below (run S2, with a ``BUFx4_ASAP7_75t_R`` driving the pin),
+mean arrival below (run S4, with a ``BUFx4_ASAP7_75t_R`` driving the pin),
 which the timing models already contain. The top's tree
 feeds the four tile clock pins first and delays its own sinks by the tiles'
 insertion, so the registers of both levels see the same edge.
@@ -66,8 +66,8 @@ insertion, so the registers of both levels see the same edge.
 ===========  ===============  ===============  ===============================
 Clock        Mean arrival SS  Mean arrival FF  Where
 ===========  ===============  ===============  ===============================
-``clk``      448.5 ps         251.4 ps         top and tile registers
-``axi_clk``  451.5 ps         260.6 ps         AXI slave and reset synchronizer
+``clk``      483.0 ps         269.8 ps         top and tile registers
+``axi_clk``  478.7 ps         276.4 ps         AXI slave and reset synchronizer
 ===========  ===============  ===============  ===============================
 
 Timing was closed with 30 ps of setup and 8 ps of hold uncertainty on both
@@ -205,9 +205,9 @@ bumps assumed                         16 um pads, 50 um apart on each rail's
 static IR drop limit                  3.0% a rail in all, 2.0% for the top
                                       and 1.0% for the tile, since the two
                                       levels' drops add
-static IR drop measured (run S2)      1.88% top, 0.32% tile
-power of the workload run             179.6 mW at the top, with each tile at
-                                      30.8 mW, SRAMs included
+static IR drop measured (run S4)      1.87% top, 0.42% tile
+power of the workload run             178.7 mW at the top, with each tile at
+                                      30.6 mW, SRAMs included
 SRAM power assumed                    2.5 mW a 256x128 and 1.5 mW a 256x64
                                       macro
 ====================================  =======================================
@@ -223,8 +223,8 @@ them at every corner with that view and a 10% derate, so every slack into or
 out of an SRAM, and the SRAMs' share of the power, is an estimate. No arc of
 either level's timing model runs through an SRAM, because every tile port
 and every top port is registered on both sides, and each model's header says
-so. The SRAM clock pins in the tile see at most 109.8 ps of slew at the slow
-corner (``make report-route-tile`` in run S2), against the 227 ps that the
+so. The SRAM clock pins in the tile see at most 110.4 ps of slew at the slow
+corner (``make report-route-tile`` in run S4), against the 227 ps that the
 macro's view gives as its limit and as the end of its tables. The
 macros' layouts are empty in the kit, so the GDS holds only their outlines
 and pins.
@@ -390,8 +390,9 @@ about are these:
 
 * Every SRAM figure rests on the macros' typical-only view, as described
   above.
-* The top has 32,397 cells against an estimate of 14,000, and its die of
-  318.87 um is larger than the 300 um first planned, because the tile
-  outline at 56% set the column and the die.
-* The hold margin at the fast corner is 8.5 ps at the top and 8.6 ps in flat
-  timing, against 8 ps of hold uncertainty already counted.
+* The top has 32,994 cells at synthesis of release 1.1 against an estimate
+  of 14,000, and its die of 318.87 um is larger than the 300 um first
+  planned, because the tile outline at 56% set the column and the die.
+* The hold margin at the fast corner is 3.5 ps at the top (run S4, input
+  ``pix_in_data[35]``) and 9.8 ps in flat timing, against 8 ps of hold
+  uncertainty already counted.

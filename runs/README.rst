@@ -148,6 +148,26 @@ the tiles out. Each record gives the paths, the cause and the fix.
      - 0 router markers
      - 17,758
      - `e1_revision_eco.rst`_
+   * - S3
+     - both
+     - ``make signoff`` with ``--record`` from a clean checkout of ``482f418``,
+       release 1.1 with spares and the ECO; top failed clock-pin slew
+     - 0 / 0 (tile +31.5, top +51.9)
+     - tile +9.7, top +7.8 (FF)
+     - 0
+     - 0
+     - tile 9,450, top 17,758
+     - `s3_s4_release_1_1.rst`_
+   * - S4
+     - both
+     - ``make signoff`` with ``--release`` from a clean checkout of
+       ``8a7bbcf``, release 1.1, GDS, sign-off
+     - 0 / 0 (tile +31.5, top +63.3)
+     - tile +9.7, top +3.5 (FF)
+     - 0
+     - 0
+     - tile 9,450, top 17,766
+     - `s3_s4_release_1_1.rst`_
 
 .. _t1_tile_place.rst: t1_tile_place.rst
 .. _p1_top_place.rst: p1_top_place.rst
@@ -159,6 +179,7 @@ the tiles out. Each record gives the paths, the cause and the fix.
 .. _s1_make_signoff.rst: s1_make_signoff.rst
 .. _s2_make_signoff.rst: s2_make_signoff.rst
 .. _e1_revision_eco.rst: e1_revision_eco.rst
+.. _s3_s4_release_1_1.rst: s3_s4_release_1_1.rst
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run at each
 level, which the sign-off command's ``record`` check compares against.
