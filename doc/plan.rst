@@ -403,6 +403,11 @@ then see the same clock arrival, within -0.5 to +9.5 ps at SS and -8.2 to
 and the extra 6 ps of hold margin kept for flat timing, are part of the
 tile's port budgets.
 
+The eight bank clock pins join the nearest leaf of the register tree once it
+is built. A bank pin loads its leaf like a dozen registers, so each such leaf
+is driven by a ``BUFx16f`` to keep its clock-pin slew within sign-off's 60 ps
+at the typical corner (run S3).
+
 Resets
 ======
 
@@ -510,7 +515,7 @@ a parity or compare, two scan flops, and one tie-high and one tie-low for
 constants. The register group at the top also holds 32 OA21 more, one for
 each bit of the local read data, so that a read-only register or field can be
 added in metal. Counts include the tie-low cells that hold the spares' inputs
-(one a ten spares, which keeps their load within the cell's limit).
+(one for every ten spares, which keeps their load within the cell's limit).
 
 Every input of a spare is tied low and every output is open. The spares and
 their tie nets are dont_touch, so repair neither removes nor resizes them.
@@ -545,9 +550,10 @@ register, with a tie-high or tie-low spare as the value. The path into the
 local read data register is among the top's longest, so the change is made
 behind that register, where the path to the read data register has most of a
 cycle to spare (run record E1 to E3). The scan chain keeps the register's
-own output. Only the nets whose pins change
-are rerouted, and the result is a flow variant of its own
-(``results/.../car_top/eco``) with its own sign-off configuration.
+own output. The stage reroutes only the nets whose pins change, and the
+router moved six neighbouring nets besides (run S4). The result is a flow
+variant of its own (``results/.../car_top/eco``) with its own sign-off
+configuration.
 
 Port budgets
 ============
