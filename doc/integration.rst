@@ -324,7 +324,11 @@ and via layers. The plan gives the mix and the reasons for it. Each group
 holds 35 cells and the tie-low cells that hold their inputs (four a group,
 seven in the top's register group). Positions are the groups' centres, in
 um from the level's south-west corner (run S4, ``scripts/spare_map.py`` on
-the routed DEFs).
+the routed DEFs). Every group holds the same mix of RVT cells: INVx2 3,
+BUFx4 2, NAND2x1 3, NOR2x1 3, AND2x2 2, OR2x2 2, AND3x1 2, AND4x1 2, NOR3x1
+1, AOI21x1 2, OAI21x1 2, AO21x1 4, AO22x1 2, XOR2x1 1, SDFHx1 2, TIEHIx1 1
+and TIELOx1 1, with 4 more TIELOx1 on the inputs (7 in ``regs0``, which also
+holds 32 OA21x2).
 
 ================  =====  =============  ====================================================
 Group             Cells  Centre (x, y)  Beside
