@@ -168,6 +168,16 @@ the tiles out. Each record gives the paths, the cause and the fix.
      - 0
      - tile 9,450, top 17,766
      - `s3_s4_release_1_1.rst`_
+   * - R5
+     - car_top
+     - ``signoff run signoff/car_top_eco.toml --record`` on the build of S4,
+       release 1.1 top, renews its rows of ``signoff.csv``
+     - 0 / 0 (+63.3)
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 17,766
+     - `s3_s4_release_1_1.rst`_
 
 .. _t1_tile_place.rst: t1_tile_place.rst
 .. _p1_top_place.rst: p1_top_place.rst

@@ -36,6 +36,12 @@ the one of S3, and the top differs from S3 only in the eight leaf drivers and
 what followed from them. The S4 figures below are the ones behind the README
 and release 1.1.
 
+Run R5 then ran ``signoff run signoff/car_top_eco.toml -j 8 --record`` on S4's
+build, with its own ``--out``: SIGNOFF PASS (30 checks passed, record not
+compared) in 30.9 minutes, with the same figures as S4. It renewed the top's
+rows of ``runs/signoff.csv``, so the record now holds S4's layouts at both
+levels (the tile's rows from S3 describe the same tile).
+
 =============================  ==================  ==================
 Figure                         S2 (release 1.0)    S4 (release 1.1)
 =============================  ==================  ==================

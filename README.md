@@ -17,9 +17,9 @@ SIGNOFF_FLAGS=--release` on a clean checkout of commit `8a7bbcf` (run S4)
 rebuilt both levels from the RTL to GDS, with the spare cells and the metal
 ECO, gave SIGNOFF PASS under the release bars at `car_tile` and at the
 released top `car_top_eco`, and passed every one of the project's own
-checks. The figures that its record check compared against were written by
-run S3 on `482f418`, whose top failed one clock-slew check that `8a7bbcf`
-fixes. The picture shows the routed top of S4, and
+checks. Its record check compared against the figures of run S3 on
+`482f418`, whose top failed one clock-slew check that `8a7bbcf` fixes, and
+run R5 then renewed the top's record with `--record` on S4's build. The picture shows the routed top of S4, and
 `doc/images/car_tile.png` the routed tile. The RTL in `rtl/` is frozen at
 commit `bc1cb02` (see the plan's section on RTL freeze), and release 1.1's
 change stands in `eco/`.
@@ -95,8 +95,9 @@ changes:
 The released top is `car_top` in its ECO variant, signed off under
 `signoff/car_top_eco.toml` (same limits, with a `[frozen]` table against the
 base). `make signoff` builds the base, the ECO and everything else. In run S4
-it passed all 21 steps in 62.1 minutes with `--release` at both levels, and
-run S3 renewed `runs/signoff.csv` with `--record`.
+it passed all 21 steps in 62.1 minutes with `--release` at both levels.
+`runs/signoff.csv` was renewed with `--record` by run S3 and, for the top, by
+run R5 on S4's build.
 
 Release 1.0 stays buildable from its commit: a checkout of `a96ca9e` builds
 it with `make signoff` (run S2, release runs R1 and R2). Commit `703bd89`
