@@ -26,8 +26,12 @@ proc ungated_source {net} {
 }
 
 # Banks on the register tree
-# Each bank clock pin joins the ungated clk leaf net whose driver stands
-# nearest to the pin, so the bank is clocked with the registers around it.
+# Each bank clock pin gets a driver of its own, fed from the net that feeds the
+# ungated clk leaf whose driver stands nearest to the pin, so the bank is
+# clocked with the registers around it. A bank pin loads a leaf like some
+# forty registers: on the register leaf itself (releases 1.0 to 1.2 up to run
+# S6) it took that leaf's clock-pin slew to 60.6 ps at the typical corner even
+# behind a BUFx16f, over sign-off's 60 ps.
 set leaves {}
 set seen {}
 foreach inst [$block getInsts] {
@@ -38,11 +42,12 @@ foreach inst [$block getInsts] {
   if {[ungated_source $net] ne "clk"} continue
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      dict set leaves [$net getName] [list $net {*}[[$iterm getInst] getLocation]]
+      dict set leaves [$net getName] [list $net [$iterm getInst] {*}[[$iterm getInst] getLocation]]
     }
   }
 }
 set tiles {}
+set banks {}
 foreach name $::macro_clock_pins {
   set inst [$block findInst $name]
   if {[[$inst getMaster] getName] eq "car_tile"} {
@@ -54,28 +59,53 @@ foreach name $::macro_clock_pins {
   set best ""
   set best_distance 0
   dict for {net_name entry} $leaves {
-    lassign $entry net leaf_x leaf_y
+    lassign $entry net leaf_driver leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $entry
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "clock_macros: %s/clk on %s, %.1f um from its driver" $name [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
+  lassign $best leaf_net leaf_driver leaf_x leaf_y
+  set index [llength $banks]
+  set bank_driver [odb::dbInst_create $block [$leaf_driver getMaster] clk_bank${index}_driver]
+  $bank_driver setLocation $leaf_x $leaf_y
+  $bank_driver setPlacementStatus PLACED
+  set bank_net [odb::dbNet_create $block clk_bank${index}]
+  $bank_net setSigType CLOCK
+  [$bank_driver findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  [$bank_driver findITerm Y] connect $bank_net
+  $pin connect $bank_net
+  lappend banks [list $name $bank_driver $leaf_net]
+  puts [format "clock_macros: %s/clk on its own driver %s beside %s, %.1f um from the pin" $name \
+    [$bank_driver getName] [$leaf_driver getName] [expr {double($best_distance) / $dbu}]]
+}
 
-  # A bank's clock pin loads its leaf like a dozen registers. In run S3 that
-  # took the clock-pin slew of those leaves to 64 ps at the typical corner,
-  # over sign-off's 60 ps, so the leaf's driver gets the root's cell size.
-  foreach iterm [$best getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    if {[[$driver getMaster] getName] ne "BUFx16f_ASAP7_75t_R"} {
-      puts "clock_macros: [$driver getName] from [[$driver getMaster] getName] to BUFx16f for the bank's load"
-      $driver swapMaster [$db findMaster BUFx16f_ASAP7_75t_R]
-    }
+# Each bank driver gets the size that brings the bank pin's slow-corner
+# arrival nearest to the mean of its leaf's registers.
+estimate_parasitics -placement
+foreach bank $banks {
+  lassign $bank name bank_driver leaf_net
+  set total 0.0
+  set count 0
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set total [expr {$total + [rise_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" slow]}]
+    incr count
   }
+  set target [expr {$total / $count}]
+  set best {}
+  foreach size {4f 5 6f 8 10 12f 16f} {
+    $bank_driver swapMaster [$db findMaster BUFx${size}_ASAP7_75t_R]
+    estimate_parasitics -placement
+    set error [expr {abs([rise_arrival $name/clk slow] - $target)}]
+    if {![llength $best] || $error < [lindex $best 0]} { set best [list $error $size] }
+  }
+  lassign $best error size
+  $bank_driver swapMaster [$db findMaster BUFx${size}_ASAP7_75t_R]
+  estimate_parasitics -placement
+  puts [format "clock_macros: %s BUFx%s, bank pin %.1f ps against %d leaf registers at %.1f ps (slow)" \
+    [$bank_driver getName] $size [rise_arrival $name/clk slow] $count $target]
 }
 
 # Takes a delay stage out again and joins its loads to its input net
@@ -212,7 +242,7 @@ estimate_parasitics -global_routing
 puts [format "clock_macros: tile driver BUFx%s with %d more stages, %.0f%% of the skew window used on the trial route" \
   $best_size $best_extra [expr {100 * $best_error}]]
 
-set_dont_touch [get_cells {clk_tiles* clk_core_delay* axi_clk_root_delay*}]
+set_dont_touch [get_cells {clk_tiles* clk_bank* clk_core_delay* axi_clk_root_delay*}]
 puts "clock_macros: $register_stages register delay stages, $tile_stages tile delay stages, $axi_stages AXI delay stages"
 
 foreach corner {slow fast} {
@@ -224,10 +254,17 @@ foreach corner {slow fast} {
 }
 
 # Port budgets against the finished tree
+# Setup only here: hold is repaired after global routing, on its parasitics.
+# Repaired here on placement estimates, hold took 2,936 buffers (run S6's
+# layout, before the bank drivers) and put three of them on the D pins of the
+# generator's record registers, which cost the side_valid path 98 ps at SS
+# and left it at -0.5 ps in flat timing once the bank drivers came in. With
+# hold left to global routing the same layout takes 1,969 hold buffers and
+# keeps the same FF hold slack (runs C1 and C2).
 read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
