@@ -461,10 +461,22 @@ arrival, within -2.6 to +7.2 ps at SS and -10.2 to +6.1 ps at FF in release
 and fast corners, and the extra 6 ps of hold margin kept for flat timing,
 are part of the tile's port budgets.
 
-The eight bank clock pins join the nearest leaf of the register tree once it
-is built. A bank pin loads its leaf like a dozen registers, so each such leaf
-is driven by a ``BUFx16f`` to keep its clock-pin slew within sign-off's 60 ps
-at the typical corner (run S3).
+Each of the eight bank clock pins gets a clock buffer of its own once the tree
+is built. It stands beside the driver of the register leaf nearest to the pin,
+is fed from that driver's input net, and takes the size (``BUFx4f`` to
+``BUFx16f``) that brings the bank pin's arrival at SS nearest to the mean of
+that leaf's registers. A bank's clock pin loads a net like some fifty
+registers (25 fF against 0.44 fF for a scan flop's clock pin): joined to a
+register leaf, it took that leaf's clock-pin slew over sign-off's 60 ps at the
+typical corner, 63.6 ps in run S3 and, with the leaf's driver raised to
+``BUFx16f``, still 60.6 ps in run S6. On drivers of their own the worst clock
+pin of the top reads 32.3 ps (run C1).
+
+Timing repair after the tree repairs setup only. Hold is repaired after
+global routing, on its parasitics. Repaired on placement estimates, hold took
+about 970 buffers more, three of them on the D pin of each of the map
+generator's record registers, where the setup path from ``side_valid``
+shares them (run record C1 and C2).
 
 Resets
 ======

@@ -281,6 +281,53 @@ the tiles out. Each record gives the paths, the cause and the fix.
      - 0
      - tile 9,422, top 17,734
      - `s6_release_1_2.rst`_
+   * - C1
+     - car_top
+     - clock tree to ECO on the build of S6, a driver for each bank clock
+       pin; clocks, slack and electrical checks; flat timing failed
+     - 0 / 0 (+22.9); flat -0.5
+     - +10.1 (FF)
+     - 0
+     - 0 (router)
+     - 17,738
+     - `c1_c2_clock_slew.rst`_
+   * - C2
+     - car_top
+     - as C1, hold repaired after global routing only
+     - 0 / 0 (+48.4); flat +25.0
+     - +11.3 (FF)
+     - 0
+     - 0 (router)
+     - 17,698
+     - `c1_c2_clock_slew.rst`_
+   * - R10
+     - car_top
+     - ``signoff run --record`` on the build of C2; failed ``levels`` (tile
+       GDS newer than its last tile run); record not kept
+     - 0 / 0 (+48.3)
+     - +9.6 (FF)
+     - 0
+     - not recorded
+     - 17,698
+     - `c1_c2_clock_slew.rst`_
+   * - R11
+     - car_tile
+     - ``signoff run`` on the build of C2, SIGNOFF PASS
+     - 0 / 0 (+29.9)
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 9,422
+     - `c1_c2_clock_slew.rst`_
+   * - R12
+     - car_top
+     - ``signoff run --record`` on the build of C2, SIGNOFF PASS
+     - 0 / 0 (+48.3)
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 17,698
+     - `c1_c2_clock_slew.rst`_
 
 .. _t1_tile_place.rst: t1_tile_place.rst
 .. _p1_top_place.rst: p1_top_place.rst
@@ -295,6 +342,7 @@ the tiles out. Each record gives the paths, the cause and the fix.
 .. _s3_s4_release_1_1.rst: s3_s4_release_1_1.rst
 .. _o1_outline_study.rst: o1_outline_study.rst
 .. _s6_release_1_2.rst: s6_release_1_2.rst
+.. _c1_c2_clock_slew.rst: c1_c2_clock_slew.rst
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run at each
 level, which the sign-off command's ``record`` check compares against.

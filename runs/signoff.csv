@@ -31,17 +31,17 @@ car_top,timed_endpoints,40316
 car_top,wire_length_um,455762
 car_top_eco,bench_columns,31
 car_top_eco,bench_pixels_per_cycle,0.6615
-car_top_eco,cell_area_um2,6497.93
+car_top_eco,cell_area_um2,6461.75
 car_top_eco,core_area_um2,93580.9
 car_top_eco,die_area_um2,93580.9
 car_top_eco,excepted_endpoints,8
 car_top_eco,exceptions,8
-car_top_eco,hold_slack_ns,0.011081
+car_top_eco,hold_slack_ns,0.00962
 car_top_eco,max_delays_ns,1
 car_top_eco,period_ns,1
-car_top_eco,power_mw,179.233
-car_top_eco,setup_slack_ns,0.035085
+car_top_eco,power_mw,178.924
+car_top_eco,setup_slack_ns,0.048274
 car_top_eco,synth_cells,32267
 car_top_eco,throughput_ratio,0.981581
 car_top_eco,timed_endpoints,40318
-car_top_eco,wire_length_um,457183
+car_top_eco,wire_length_um,456491

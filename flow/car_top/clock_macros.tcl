@@ -28,8 +28,8 @@ proc ungated_source {net} {
 # Banks on the register tree
 # Each bank clock pin gets a driver of its own, fed from the net that feeds the
 # ungated clk leaf whose driver stands nearest to the pin, so the bank is
-# clocked with the registers around it. A bank pin loads a leaf like some
-# forty registers: on the register leaf itself (releases 1.0 to 1.2 up to run
+# clocked with the registers around it. A bank pin (25 fF) loads a leaf like
+# some fifty registers: on the register leaf itself (releases 1.0 to 1.2 up to run
 # S6) it took that leaf's clock-pin slew to 60.6 ps at the typical corner even
 # behind a BUFx16f, over sign-off's 60 ps.
 set leaves {}
