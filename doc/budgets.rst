@@ -87,7 +87,7 @@ The top balances against the tile's insertion delay, which the tile flow
 writes to ``build/car_tile/views/insertion.txt`` with its views. It is the
 mean clock arrival at the tile's registers, measured from an ideal edge at the
 tile's clock pin, the same way the timing views count it. The routed tile
-of release 1.2 (run S6) gives these values:
+of release 1.2 (runs S6 and S7) gives these values:
 
 .. list-table::
    :header-rows: 1

@@ -242,7 +242,7 @@ Assertions in the RTL and the testbench are active in every run.
        the bank) and a column budget by region, written before the
        floorplan landed.
      - run O1 at global route (density by region, overflow, congestion
-       picture of the column), release run S6
+       picture of the column), release runs S6 and S7
    * - R20
      - With the plain channel fixed at 10 um, ``n = 68`` is the only
        track-aligned tile height under 94,000 um2, and ``n = 67`` leaves
@@ -262,7 +262,7 @@ Assertions in the RTL and the testbench are active in every run.
      - Bumps stay 50 um apart on each rail, and the sources are regenerated
        by the unchanged script. The grid is strengthened on M8, which
        carries power only, before M7.
-     - IR estimates of run O1, sign-off's power and ir checks in run S6
+     - IR estimates of run O1, sign-off's power and ir checks in run S7
    * - R22
      - Every file held 0x01000101 for ``REVISION`` (base 1.0, metal 1.1), so
        a new base would report base 1.0 or carry a value that no
@@ -272,7 +272,7 @@ Assertions in the RTL and the testbench are active in every run.
        interface specification first, then the patches, the model and the
        ECO stage.
      - ``+test=registers`` of the release 1.2 testbench on the ECO netlist,
-       run S6
+       runs S6 and S7
    * - R23
      - The top's least hold margin, +3.5 ps at FF on ``pix_in_data[35]``
        into the distributor in release 1.1, was put down to the tile's
@@ -286,4 +286,5 @@ Assertions in the RTL and the testbench are active in every run.
        (``constraints/car_top_flow_margins.sdc``), where setup has more than
        half a cycle to spare. No register is clocked away from the tree's
        mean arrival.
-     - FF hold in both modes at the top and in flat timing, run S6
+     - FF hold in both modes at the top and in flat timing, run S7 (its
+       record gives the pixel and scan inputs' hold)

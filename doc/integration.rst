@@ -49,16 +49,16 @@ Pin          Functional      Scan shift    Source
 ===========  ==============  ============  ===================================
 
 The block times every path between ``clk`` and ``axi_clk`` as synchronous,
-so the two must reach its pins in phase. The paths between them keep 107.5 ps
-of hold slack at the fast corner (``clk`` to ``axi_clk``, 81.6 ps the other
-way) and over 140 ps of setup slack at the slow corner in run S6's flat
+so the two must reach its pins in phase. The paths between them keep 82.2 ps
+of hold slack at the fast corner (``clk`` to ``axi_clk``, 85.9 ps the other
+way) and over 170 ps of setup slack at the slow corner in run S7's flat
 timing, so the SoC's tree must deliver each rising edge of ``axi_clk``
 within 40 ps of the matching edge of ``clk``. The flow repairs these paths
 for that skew. Both clocks must run whenever a reset is asserted or
 released, because every reset inside the block acts on a clock edge.
 
 The block's own tree delays each clock from its pin to the registers by the
-mean arrival below (run S6, with a ``BUFx4_ASAP7_75t_R`` driving the pin),
+mean arrival below (run S7, with a ``BUFx4_ASAP7_75t_R`` driving the pin),
 which the timing models already contain. The top's tree
 feeds the four tile clock pins first and delays its own sinks by the tiles'
 insertion, so the registers of both levels see the same edge.
@@ -66,8 +66,8 @@ insertion, so the registers of both levels see the same edge.
 ===========  ===============  ===============  ===============================
 Clock        Mean arrival SS  Mean arrival FF  Where
 ===========  ===============  ===============  ===============================
-``clk``      447.9 ps         253.8 ps         top and tile registers
-``axi_clk``  453.7 ps         263.3 ps         AXI slave and reset synchronizer
+``clk``      447.6 ps         253.9 ps         top and tile registers
+``axi_clk``  458.0 ps         266.8 ps         AXI slave and reset synchronizer
 ===========  ===============  ===============  ===============================
 
 Timing was closed with 30 ps of setup and 8 ps of hold uncertainty on both
@@ -207,7 +207,7 @@ bumps assumed                         16 um pads, 50 um apart on each rail's
 static IR drop limit                  3.0% a rail in all, 2.0% for the top
                                       and 1.0% for the tile, since the two
                                       levels' drops add
-static IR drop measured (run S6)      1.02% top (VDD; VSS 0.96%), 0.27% tile
+static IR drop measured (run S7)      1.02% top (VDD; VSS 0.80%), 0.27% tile
                                       (VSS; VDD 0.25%)
 power of the workload run             178.9 mW at the top, with each tile at
                                       30.6 mW, SRAMs included
@@ -227,7 +227,7 @@ out of an SRAM, and the SRAMs' share of the power, is an estimate. No arc of
 either level's timing model runs through an SRAM, because every tile port
 and every top port is registered on both sides, and each model's header says
 so. The SRAM clock pins in the tile see at most 104.4 ps of slew at the slow
-corner (``make report-route-tile`` in run S6), against the 227 ps that the
+corner (``make report-route-tile`` in run S7), against the 227 ps that the
 macro's view gives as its limit and as the end of its tables. The
 macros' layouts are empty in the kit, so the GDS holds only their outlines
 and pins.
@@ -326,7 +326,7 @@ so that a fault found after the base layers are made can be fixed in metal
 and via layers. The plan gives the mix and the reasons for it. Each group
 holds 35 cells and the tie-low cells that hold their inputs (four a group,
 seven in the top's register group). Positions are the groups' centres, in
-um from the level's south-west corner (run S6, ``scripts/spare_map.py`` on
+um from the level's south-west corner (run S7, ``scripts/spare_map.py`` on
 the routed DEFs). Every group holds the same mix of RVT cells: INVx2 3,
 BUFx4 2, NAND2x1 3, NOR2x1 3, AND2x2 2, OR2x2 2, AND3x1 2, AND4x1 2, NOR3x1
 1, AOI21x1 2, OAI21x1 2, AO21x1 4, AO22x1 2, XOR2x1 1, SDFHx1 2, TIEHIx1 1
@@ -385,9 +385,9 @@ block is made as the REVISION change is:
    sign-off's ``equiv`` against the patched RTL resynthesized.
 
 Release 1.2's change wired 40 spares of ``regs0`` and rerouted 104 nets
-(run S6's ECO stage). Sign-off's frozen check found the base layers, pins,
+(run S7's ECO stage). Sign-off's frozen check found the base layers, pins,
 outline and the M8, V8 and M9 layers unchanged, with no cell added, removed,
-moved or resized, and 106 nets rerouted, the rest of them neighbours
+moved or resized, and 107 nets rerouted, the rest of them neighbours
 that the router moved. In release 1.1 the same check counted two cells as added, the
 tie spares that had no connection in the base (run record S6).
 
@@ -398,17 +398,14 @@ The README's results table says whether both levels are signed off, and
 views built before that are not. The items that integration should know
 about are these:
 
-* Release 1.2's top is not signed off: 13 of its 9,026 clock pins see
-  60.6 ps of slew at TT against sign-off's 60 ps (run S6). Views of it are
-  those of a layout with that one open item.
 * Every SRAM figure rests on the macros' typical-only view, as described
   above.
 * The top has 32,267 cells at synthesis of release 1.2's RTL against an
   estimate of 14,000. Its die is 305.91 um from release 1.2 on (318.87 um
   in 1.0 and 1.1).
-* The hold margin at the fast corner is 11.1 ps at the top (run S6) and
-  11.1 ps in flat timing, against 8 ps of hold uncertainty already
-  counted.
-* The top's setup margin is +35.1 ps at SS (flat timing +10.6 ps), on the
-  path from ``side_valid`` into the map generator's record register, which
-  the top's tree clocks about 100 ps before the mean arrival (run record S6).
+* The hold margin at the fast corner is 9.6 ps at the top (run S7), into
+  the enable pin of a bank, whose view is an estimate, and 9.7 ps in flat
+  timing, against 8 ps of hold uncertainty already counted.
+* The top's setup margin is +48.3 ps at SS (flat timing +24.4 ps), on the
+  paths from the side information inputs into the map generator's record
+  registers (run record C1 and C2).

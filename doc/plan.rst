@@ -456,8 +456,8 @@ registers, 228.3 ps at SS and 125.5 ps at FF in the routed tile of release
 assumed. Six ``BUFx12f`` stages delay the top's registers, and the
 threshold-voltage flavour of the four cells of the tile branch is chosen on
 the extracted layout. Both sides of every tile port then see the same clock
-arrival, within -2.6 to +7.2 ps at SS and -10.2 to +6.1 ps at FF in release
-1.2 (``make clock-report-top``, run S6). The skew this allows at the slow
+arrival, within -2.6 to +6.9 ps at SS and -10.7 to +6.1 ps at FF in release
+1.2 (``make clock-report-top``, run S7). The skew this allows at the slow
 and fast corners, and the extra 6 ps of hold margin kept for flat timing,
 are part of the tile's port budgets.
 

@@ -468,7 +468,7 @@ sign-off ``rtl``           final netlist of the level          RTL of the design
 
 Sign-off pairs registers by name. A point that its ``rtl`` check cannot decide
 rests on 64 random runs of 20,000 cycles, and the report says so in a note.
-In run S6 this held for 538 of the tile's 20,375 compare points, all of them
+In runs S6 and S7 this held for 538 of the tile's 20,375 compare points, all of them
 bits of the multiplier products (``u_mac.g_column[*].u_column.product``).
 The flow's proofs leave nothing to random runs, so they are the full proof of
 the multipliers.
@@ -504,7 +504,7 @@ only when there is exactly one of each. A name only guides the checker, so a
 wrong one cannot pass a wrong netlist. Without the new name the ECO proof
 ended after 8 minutes with no answer (exit 2).
 
-These results are from run S6, on the release 1.2 layouts with spare cells
+These results are from run S7, on the release 1.2 layouts with spare cells
 (16 spare flops at each level), at 6 threads. The times are those of the
 whole make target.
 
@@ -513,7 +513,7 @@ Proof                      Result                 Time (s)
 =========================  =====================  ========
 ``make equiv-route-tile``  equivalent, exit 0     8
 ``make equiv-route-top``   equivalent, exit 0     7
-``make equiv-eco``         equivalent, exit 0     9
+``make equiv-eco``         equivalent, exit 0     8
 =========================  =====================  ========
 
 The proofs were seen to fail on these inputs:

@@ -328,6 +328,16 @@ the tiles out. Each record gives the paths, the cause and the fix.
      - 0
      - 17,698
      - `c1_c2_clock_slew.rst`_
+   * - S7
+     - both
+     - ``make signoff`` with ``--release`` from a clean checkout of
+       ``40403a3``, release 1.2; SIGNOFF PASS at both levels, 21 of 21 steps
+     - 0 / 0 (tile +29.9, top +48.3)
+     - tile +10.3, top +9.6 (FF)
+     - 0
+     - 0
+     - tile 9,422, top 17,698
+     - `s7_release_1_2.rst`_
 
 .. _t1_tile_place.rst: t1_tile_place.rst
 .. _p1_top_place.rst: p1_top_place.rst
@@ -343,6 +353,7 @@ the tiles out. Each record gives the paths, the cause and the fix.
 .. _o1_outline_study.rst: o1_outline_study.rst
 .. _s6_release_1_2.rst: s6_release_1_2.rst
 .. _c1_c2_clock_slew.rst: c1_c2_clock_slew.rst
+.. _s7_release_1_2.rst: s7_release_1_2.rst
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run at each
 level, which the sign-off command's ``record`` check compares against.

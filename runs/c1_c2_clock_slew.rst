@@ -1,6 +1,6 @@
-==========================================================
+=============================================================
 C1, C2, R10 to R12: bank clock drivers and hold after routing
-==========================================================
+=============================================================
 
 What failed
 ===========

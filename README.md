@@ -12,45 +12,43 @@ clock.
 
 ![routed car_top of release 1.2 with its four tiles](doc/images/car_top.png)
 
-Release 1.2 is signed off at the tile and not yet at the top.
-`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit
-`8cbf7a8` (run S6) rebuilt both levels from the RTL to GDS on the smaller
-die, with the spare cells and the metal ECO. It gave SIGNOFF PASS under the
-release bars at `car_tile`, and every one of the project's own checks
-passed. At the released top `car_top_eco` 30 checks passed and one item
-failed: the clock-pin slew at TT is 60.6 ps on 13 of 9,026 pins, against a
-limit of 60 ps, all on one leaf of the register block that also takes a bank
-clock pin. It stands in `signoff/pending` with that figure. Releases 1.0 and
-1.1 remain signed off (see below). The record check compared against runs
-R9 (top, for slack, placement and routing), R6 and R7, which renewed
-`runs/signoff.csv` with `--record`. The picture shows the routed top of S6, and
+Release 1.2 is signed off at both levels. `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of commit `40403a3` with an
+empty `build/` (run S7) rebuilt both levels from the RTL to GDS on the
+smaller die, with the spare cells, the base layout and the metal ECO, and
+gave SIGNOFF PASS under the release bars at `car_tile` and at the released
+top `car_top_eco`, with the lock and the record check compared. Every one of
+the project's own checks passed (21 of 21 steps). Releases 1.0 and 1.1
+remain signed off (see below). `runs/signoff.csv` holds the figures of runs
+R11 (tile) and R12 (top), which renewed it with `--record` on the layouts
+that S7 rebuilt. The picture shows the routed top of S7, and
 `doc/images/car_tile.png` the routed tile. The RTL in `rtl/` is frozen at
 commit `bc1cb02` (see the plan's section on RTL freeze), and the ECO's
 change stands in `eco/`.
 
 ## Targets
 
-Figures are those of run S6 on commit `8cbf7a8` (release 1.2), unless the
+Figures are those of run S7 on commit `40403a3` (release 1.2), unless the
 last column names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, both modes, SS and FF | tile +29.9 ps setup, +10.3 ps hold; top +35.1 ps setup, +11.1 ps hold | S6 sign-off |
-| flat timing across both levels | same limits | setup +10.6 ps (SS), hold +11.1 ps (FF), both modes, TNS 0; `clk`/`axi_clk` crossing hold 107.5 and 81.6 ps (FF) | S6, `make flat-timing` |
-| map read latency | 7 cycles without contention, every tile port to every bank | 7 cycles at all 32 pairs in simulation; 0 of 896 stage checks fail at SS and FF in flat timing (tightest +85.4 ps, top port to bank request) | S6, `make sim-map-latency` and `make map-latency-timing` |
-| sustained throughput | 0.93 x 4 x 31 / 184 = 0.627 pixels a cycle | 0.6615 (ratio 0.982) in the workload run; 0.6605 over a full 3840 x 2160 picture | S6 sign-off, `make sim-full-picture` |
+| clock | 1.0 GHz at SS, both modes, SS and FF | tile +29.9 ps setup, +10.3 ps hold; top +48.3 ps setup, +9.6 ps hold (into a bank's enable pin, an SRAM estimate) | S7 sign-off |
+| flat timing across both levels | same limits | setup +24.4 ps (SS), hold +9.7 ps (FF), both modes, TNS 0; `clk`/`axi_clk` crossing hold 82.2 and 85.9 ps (FF) | S7, `make flat-timing` |
+| map read latency | 7 cycles without contention, every tile port to every bank | 7 cycles at all 32 pairs in simulation; 0 of 896 stage checks fail at SS and FF in flat timing (tightest setup +124.9 ps, top port to bank request; least hold +9.7 ps, bank request to SRAM input) | S7, `make sim-map-latency` and `make map-latency-timing` |
+| sustained throughput | 0.93 x 4 x 31 / 184 = 0.627 pixels a cycle | 0.6615 (ratio 0.982) in the workload run; 0.6605 over a full 3840 x 2160 picture | S7 sign-off, `make sim-full-picture` |
 | MAC columns | 30 to 48, planned 32 | 31 (27,703 tile cells; 31,598 at 37, 35,103 at 46) | T1 |
-| tile cells | estimate 28,000 | 27,699 at synthesis, 312 spare cells added in placement | S6 sign-off |
-| top cells | estimate 14,000 | 32,267 at synthesis of the ECO's RTL (over the estimate, see the plan), 347 spare cells | S6 sign-off |
-| outlines | tile 15,700 um2, top 101,700 um2; release 1.2 die at most 94,000 um2 | tile 15,692 um2 (106.056 x 147.96 um), top 93,581 um2 (305.91 um square) | S6 sign-off, `make check-top` |
-| tile utilization | 56% | 56.0% of the core at synthesis; 62.2% routed, 62.0% without the spares | O1, S6 `scripts/spare_map.py` |
-| SLVT share | at most 28% of cells | tile 10.4%, top 1.8% of the routed cells | S6, `make check-slvt` |
-| static IR drop | 3% a rail: tile 1.0%, top 2.0% | tile 0.27%, top 1.02% (VDD) and 0.96% (VSS) | S6 sign-off |
-| coverage | 90% of lines and branches | top 99.9% and 99.8%, tile 99.8% and 99.5% | S6 sign-off |
-| mutants | 26 of 30, 14 of 20 in control | top 30 and 18, tile 30 and 20 | S6 sign-off |
-| ECO | base layers, pins and outline unchanged | 0 changes, 0 cells added; 40 spares wired and 104 nets rerouted by the stage (106 counted by sign-off) | S6 sign-off (frozen), S6 ECO log |
-| bench time | 40 s for all twelve runs | 24.9 s of simulation in sign-off | S6 sign-off |
-| sign-off | SIGNOFF PASS at both levels, with the release bars | tile PASS with `--release`; top FAIL on one item (clock-pin slew 60.6 ps at TT, limit 60), 30 checks passed | S6 |
+| tile cells | estimate 28,000 | 27,699 at synthesis, 312 spare cells added in placement | S7 sign-off |
+| top cells | estimate 14,000 | 32,267 at synthesis of the ECO's RTL (over the estimate, see the plan), 347 spare cells | S7 sign-off |
+| outlines | tile 15,700 um2, top 101,700 um2; release 1.2 die at most 94,000 um2 | tile 15,692 um2 (106.056 x 147.96 um), top 93,581 um2 (305.91 um square) | S7 sign-off, `make check-top` |
+| tile utilization | 56% | 56.0% of the core at synthesis; 62.2% routed, 62.0% without the spares | O1, S7 `scripts/spare_map.py` |
+| SLVT share | at most 28% of cells | tile 10.4%, top 2.0% of the routed cells | S7, `make check-slvt` |
+| static IR drop | 3% a rail: tile 1.0%, top 2.0% | tile 0.25% (VDD) and 0.27% (VSS), top 1.02% (VDD) and 0.80% (VSS) | S7 sign-off |
+| coverage | 90% of lines and branches | top 99.9% and 99.8%, tile 99.8% and 99.5% | S7 sign-off |
+| mutants | 26 of 30, 14 of 20 in control | top 30 and 18, tile 30 and 20 | S7 sign-off |
+| ECO | base layers, pins and outline unchanged | 0 changes, 0 cells added; 40 spares wired and 104 nets rerouted by the stage (107 counted by sign-off) | S7 sign-off (frozen), S7 ECO log |
+| bench time | 40 s for all twelve runs | 23.7 s (top) and 25.6 s (tile) of simulation in sign-off | S7 sign-off |
+| sign-off | SIGNOFF PASS at both levels, with the release bars | tile PASS and top PASS with `--release`; worst clock-pin slew at TT 31.6 ps (tile) and 32.3 ps (top), limit 60 | S7 |
 
 Every slack, power and IR figure that involves an SRAM rests on the kit's
 typical-only view of the `fakeram` macros and is an estimate.
@@ -61,9 +59,9 @@ the top's 961 in each draw. It does not judge the rules that stock blocks
 also break (11 rules at the tile, 15 at the top), and counts their markers
 apart. "DRC passes" in this project means exactly that: no marker in the
 judged rules of the windows drawn. Further draws with `--only drc --seed 2`
-and `--seed 3` at both levels found nothing either, so at most 108 of the
-tile's 165 windows and 579 of the top's 961 have been checked (run record
-S6).
+and `--seed 3` at both levels on the layouts of run S7 found nothing either,
+so at most 108 of the tile's 165 windows and 579 of the top's 961 have been
+checked (run record S7).
 
 The two top control mutants that the sign-off bench cannot kill are
 explained in the verification plan: one changes only a tile port between
@@ -74,10 +72,10 @@ Runs are listed in [runs/README.rst](runs/README.rst), each with its record.
 
 ## Release 1.2
 
-Release 1.2 is built from commit `8cbf7a8` (run S6). It keeps the
+Release 1.2 is built from commit `40403a3` (run S7). It keeps the
 function, the tile area and the targets of release 1.1 on a die 8% smaller,
-and its top misses sign-off by one clock-slew item (see below). `make
-handoff` built its hand-off in S6 from these layouts.
+and is signed off at both levels. `make signoff` built its hand-off in S7
+from these layouts (run record S7 has the table of 1.1 against 1.2).
 
 - The tile is 147.96 um high (`n = 68` in `1.08 + 2.16n`) and 106.056 um
   wide at the same 56%, so the central column is 93.8 um and the die 305.91
@@ -89,7 +87,7 @@ handoff` built its hand-off in S6 from these layouts.
 - The smaller die loses the VDD bump column at 312.5 um (108 feed points
   instead of 126), and the top's drop read 2.02% on release 1.1's grid. M8
   now has straps of 2.0 um twice as dense, and the drop is 1.02% (VDD) and
-  0.96% (VSS) in S6.
+  0.80% (VSS) in S7.
 - `REVISION` reads 0x01020102 (base layers 1.2, metal 1.2), added by the
   same metal-only ECO on the new base.
 - Every spare tie cell drives a net of its own in the base, so the ECO adds
@@ -98,28 +96,36 @@ handoff` built its hand-off in S6 from these layouts.
   hold uncertainty, because on the new outline their hold slack had fallen to
   32.5 ps at FF, which would have cut the 40 ps of skew that the SoC may
   leave between the two clock pins. It also gives the pixel inputs and the
-  top's own scan inputs 15 ps more hold margin. The top's least hold slack
-  at FF went from +3.5 ps (1.1, `pix_in_data[35]`) to +11.1 ps, now on a
-  scan link inside the distributor's FIFOs.
+  top's own scan inputs 15 ps more hold margin. The pixel inputs' least
+  hold slack at FF went from +3.5 ps (1.1, `pix_in_data[35]`) to +17.4 ps,
+  and the scan inputs keep +26.1 ps (run record S7). The top's least hold
+  slack at FF is now +9.6 ps, into bank 6's enable pin.
+- Each bank clock pin has a clock buffer of its own beside the nearest
+  register leaf, sized to that leaf's arrival. On the register leaves
+  themselves a bank pin, 25 fF, took the leaf's clock-pin slew to 60.6 ps
+  at TT in run S6, over sign-off's 60 ps; the worst clock pin of the top
+  now sees 32.3 ps. Hold is repaired after global routing only, which
+  took about 970 hold buffers out of the column and gave the top's setup
+  +48.3 ps and flat timing +24.4 ps (run record C1 and C2).
 - The flow's port buffering left `axi_rst_n` without a buffer, which
   sign-off found once a repair buffer no longer covered it by chance (run
   R8). The top now buffers every input that has none, as the tile did.
 
 `make signoff` builds the tile, the base top, the ECO and everything else. In
-run S6 it passed 20 of its 21 steps in 64.2 minutes with `--release`, all
-but the top's sign-off. `runs/signoff.csv` holds the tile's figures of run
-R7 and the top's of runs R6 and R9, whose layouts S6 reproduced.
+run S6, on commit `8cbf7a8`, it passed 20 of its 21 steps, all but the top's
+sign-off, which failed the clock-slew item above. In run S7 it passed all 21
+in 61.7 minutes with `--release`. `runs/signoff.csv` holds the tile's
+figures of run R11 and the top's of run R12, whose layouts S7 reproduced.
 
 Open in 1.2:
 
-- The top is not signed off: one item of sign-off's clocks check fails,
-  60.6 ps of clock-pin slew at TT on 13 pins of the register block's leaf
-  that also takes a bank clock pin, against 60 ps. Its driver is already
-  the largest, so the next step is to give the bank pin a leaf of its own.
-- The top's setup margin fell from +63.3 ps (1.1) to +35.1 ps, and +10.6 ps
-  in flat timing, on the path from `side_valid` into the map generator's
-  record register, which the tree clocks about 100 ps before the mean
-  arrival, with three hold buffers on its D pin (run record S6).
+- The top's setup margin is +48.3 ps at SS against +63.3 ps in 1.1, and
+  +24.4 ps in flat timing against +31.4 ps, on the paths from the side
+  information inputs into the map generator's record registers, whose
+  550 ps input budget leaves them what the derates of the clock latency do
+  not take (run record C1 and C2).
+- The top's least hold slack at FF, +9.6 ps (and +9.7 ps in flat timing),
+  runs into the enable pin of bank 6, whose timing view is an estimate.
 - Every SRAM figure rests on the kit's typical-only view of the `fakeram`
   macros, with a 10% derate, and is an estimate.
 - Sign-off's DRC judges a sample of windows, as said above, and the rules
@@ -141,7 +147,7 @@ marks a release.
 |---|---|---|---|---|
 | 1.0 | `a96ca9e` | S2, release runs R1 and R2 | 318.87 um | none |
 | 1.1 | `8a7bbcf` | S4 | 318.87 um | 0x01000101 |
-| 1.2 | `8cbf7a8` | S6 | 305.91 um | 0x01020102 |
+| 1.2 | `40403a3` | S7 | 305.91 um | 0x01020102 |
 
 Release 1.1 added the spare cells (312 in the tile, 347 at the top), the
 `REVISION` register by a metal-only ECO that wired 40 spares and rerouted 108
@@ -177,8 +183,8 @@ scan, pin-track and SLVT checks and their bad inputs, proves the placed
 netlist equal to the RTL, and runs the early sign-off. It then takes the top
 through placement with its floorplan check and early sign-off, and runs
 the ECO's patched testbench. It ends with a line `N passed, M failed`.
-It took 15.2 minutes on a clean clone of `8cbf7a8` with an empty HOME (6
-passed, 0 failed), while run S6 shared the machine.
+It took 14.9 minutes on a clean clone of `40403a3` with an empty HOME (6
+passed, 0 failed), while run S7 shared the machine.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, with the
 base layout, the ECO and the hand-off, and runs the sign-off command at the
@@ -187,7 +193,7 @@ four-state X check, the full-picture simulation, the map latency in
 simulation and in flat timing, scan shift through every chain of both
 levels, flat timing, the clock arrivals at the tile ports, the floorplan and
 SLVT checks, the hand-off views (`make handoff`) and the equivalence proofs
-of the routed netlists. Run S6 took 64.2 minutes.
+of the routed netlists. Run S7 took 61.7 minutes.
 
 ## Tools
 
