@@ -155,7 +155,8 @@ nets (run S4's ECO stage; sign-off's frozen check counted 114), the
 `BUFx16f` drivers of the clock leaves that take a bank clock pin, and a
 faster testbench with the same checks (run record S3 and S4). Commit
 `703bd89` added release 1.0's notes and changed no file that the layouts or
-sign-off read.
+sign-off read. Likewise commit `592f673` added release 1.2's notes from run S7
+after `40403a3`.
 
 `make handoff` builds the hand-off under `build/handoff/` after `make
 signoff`: GDS and LEF abstract of both levels (the top from the ECO layout),
