@@ -632,6 +632,93 @@ router moved six neighbouring nets besides (run S4). The result is a flow
 variant of its own (``results/.../car_top/eco``) with its own sign-off
 configuration.
 
+Speed grade of release 1.3
+==========================
+
+Release 1.3 runs the same function with ``clk`` at 909 ps (1.1 GHz) and
+``axi_clk`` at 1.818 ns, still ``clk`` divided by two. Scan shifts at 10 ns,
+and the uncertainty and derates stay as they are. The periods are set once,
+in ``constraints/clocks.tcl``. Every SDC of both levels sources that file,
+the reset pins' bound is one core period from it, and ``make periods``
+(``scripts/clock_periods.py``) writes the clock entries of ``design.json``
+and ``designs/car_tile.json`` from it. ``make check-periods`` fails unless
+the design files, the stand-alone SDCs of the hand-off at both levels and
+flat timing all read 0.909 and 1.818 ns. The specification's limits name
+1.0 ns as the longest period, which 909 ps meets.
+
+The port budgets stay in picoseconds as the specification gives them,
+because a neighbour's output delay does not shrink with our clock. So each
+top port's internal share falls by 91 ps, and the AXI ports' by 182 ps. A
+tile crossing has 879 ps. The tile takes 339 ps of it and the top 540 ps,
+which leaves each side about 90 ps on release 1.2's layouts (port budgets
+document, run B1).
+
+Budget
+------
+
+Run B1 re-timed the routed layouts of release 1.2 at 909 ps. Two classes
+failed, and we chose a fix for each class before changing anything.
+
+=========================  =============  ========================================
+Class                      Slack at 909   Fix
+=========================  =============  ========================================
+tile MAC accumulate and    -61.1 ps,      synthesis at 909 ps, which builds faster
+multiply                   -59.6 ps       adders than the ripple it kept at 1.0 ns
+                                          (886 ps of full adders on the worst
+                                          path); repair sizes and swaps Vt
+side input into the        -42.7 ps       a register at the north pins
+generator                                 (``car_top_side_input``); 44 ps of clock
+                                          derate and 191 ps of hold buffers sat on
+                                          the pins' path to ``record``
+top merger, generator      +7.0, +23.3,   synthesis at 909 ps and repair, no
+decode, crossbar stage 2   +33.9 ps       change of their own
+pixel, scan, AXI ports     +32.4, +29.6,  none
+                           +80.0 ps
+SRAM inputs, tile and top  +67.8, +39.6   none for setup; 10 ps more hold margin
+                           ps (estimates) in repair (below)
+tile port crossings        +81.6 ps in,   outside budget 550 to 540 ps
+                           +99.9 ps out
+``clk``/``axi_clk``        +79.9 ps       none
+map stages 1 to 7          +33.9 ps       none
+=========================  =============  ========================================
+
+The tile's MAC paths are cells, with the clock derates at only 15 to 19 ps
+because launch and capture share most of the tile's tree. So we neither
+pipeline the multiply nor touch the tile's tree, unless a 909 ps synthesis
+and layout still miss. Threshold voltage is left to synthesis and repair
+within a plan of at most 20% SLVT cells in the tile and 5% at the top,
+under the specification's 28%.
+
+The side input is the one class that no area-neutral step closes. The record
+registers loaded straight from ``side_data`` with ``side_valid`` in the load
+enable, so the pins fanned out to 52 enable muxes in the generator, and hold
+repair at FF put its buffers on the same nets. A holding register at the
+north pins takes the pins with one mux each, and the port's own path then has
+the whole 359 ps that the 550 ps budget leaves.
+
+The clock tree stays as it is. The tile's insertion (228.3 ps at SS in
+release 1.2) will move a little with the new tile, and the top's delay chain
+follows the tile's timing view as before. None of the failing
+classes would gain from a later or earlier clock, because the MAC paths
+have their launch and capture on one tree and the side input has no common
+clock path at all.
+
+Outline and hold
+----------------
+
+The tile outline follows the synthesized area at 56% as before, so a 909 ps
+synthesis that grows the area widens the tile at the same 147.96 um height.
+The die side is two tile heights and the channel, so the die stays at
+305.91 um (93,581 um2) and only the column narrows, by twice the tile's
+growth in width.
+
+Hold repair gives the SRAMs' inputs 10 ps more margin than flops' inputs, by
+18 ps of hold uncertainty on the macros' clock pins in the flow's own SDC at
+both levels. The macros have a typical-only view, so their fast-corner hold
+is an estimate, and release 1.2 lost 10 ps of it between repair and sign-off
+(+20.1 ps in run S6, +9.6 ps at bank 6's ``ce_in`` in run S7). Flat timing
+reports the least hold at macro inputs on a line of its own.
+
 Port budgets
 ============
 

@@ -338,6 +338,16 @@ the tiles out. Each record gives the paths, the cause and the fix.
      - 0
      - tile 9,422, top 17,698
      - `s7_release_1_2.rst`_
+   * - B1
+     - both
+     - release 1.2's layouts (rebuilt from ``2cf62b9``) re-timed at 909 ps,
+       sign-off's slack group, flat timing and map-stage timing
+     - tile -61.1 / -7,854, top -42.7 / -1,519, flat -66.6 / -34,872
+     - tile +10.3, top +9.6, flat +9.7 (FF)
+     - 0
+     - not run
+     - as S7
+     - `b1_budget_909.rst`_
 
 .. _t1_tile_place.rst: t1_tile_place.rst
 .. _p1_top_place.rst: p1_top_place.rst
@@ -354,6 +364,7 @@ the tiles out. Each record gives the paths, the cause and the fix.
 .. _s6_release_1_2.rst: s6_release_1_2.rst
 .. _c1_c2_clock_slew.rst: c1_c2_clock_slew.rst
 .. _s7_release_1_2.rst: s7_release_1_2.rst
+.. _b1_budget_909.rst: b1_budget_909.rst
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run at each
 level, which the sign-off command's ``record`` check compares against.
