@@ -1,6 +1,7 @@
 # Anoa-CAR build. Every result goes under build/.
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR
 BUILD       := $(PROJECT_DIR)/build
 FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_HOME
@@ -285,6 +286,23 @@ ci:
 # release bars.
 signoff:
 	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash $(PROJECT_DIR)/scripts/signoff_all.sh
+
+# Speed grade that the built results are held to. The periods themselves
+# come from constraints/clocks.tcl.
+GRADE_CLK_NS   := 0.909
+GRADE_AXI_NS   := 1.818
+GRADE_SHIFT_NS := 10
+
+.PHONY: check-periods periods
+
+# clock entries of design.json and designs/car_tile.json from constraints/clocks.tcl
+periods:
+	python3 $(PROJECT_DIR)/scripts/clock_periods.py
+
+check-periods:
+	python3 $(PROJECT_DIR)/scripts/clock_periods.py --check
+	python3 $(PROJECT_DIR)/scripts/check_periods.py --clk-ns $(GRADE_CLK_NS) --axi-ns $(GRADE_AXI_NS) \
+	  --shift-ns $(GRADE_SHIFT_NS) --build $(BUILD)
 
 # hand-off views of both levels
 # The tile's views are written again from its final database, and the

@@ -4,8 +4,14 @@
 # car_tile_shift_ss.sdc and car_tile_shift_ff.sdc of make handoff instead, which
 # hold every budget as a number and need no sign-off command.
 
+# periods of the speed grade
+# The flow reads copies of this file from build/, so the path starts at the
+# project's root.
+set project_dir [expr {[info exists ::env(PROJECT_DIR)] ? $::env(PROJECT_DIR) : "."}]
+source $project_dir/constraints/clocks.tcl
+
 # shift clock
-create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name clk -period $shift_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

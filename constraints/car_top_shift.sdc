@@ -4,13 +4,19 @@
 # car_top_shift_ss.sdc and car_top_shift_ff.sdc of make handoff instead, which
 # hold every budget as a number and need no sign-off command.
 
+# periods of the speed grade
+# The flow reads copies of this file from build/, so the path starts at the
+# project's root.
+set project_dir [expr {[info exists ::env(PROJECT_DIR)] ? $::env(PROJECT_DIR) : "."}]
+source $project_dir/constraints/clocks.tcl
+
 # core clock
-create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name clk -period $shift_period [get_ports clk]
 
 # AXI clock
 # Both clock ports shift at 10 ns and in phase, so the AXI chain and the core
 # chains are timed as one domain.
-create_clock -name axi_clk -period 10000 [get_ports axi_clk]
+create_clock -name axi_clk -period $shift_period [get_ports axi_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -47,7 +53,7 @@ set axi_outside [at_mean_arrival axi_clk]
 # checked because the synchronizer takes the pin at any time.
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$axi_outside 0 [get_ports axi_rst_n]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n axi_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
 # pixel input, west edge

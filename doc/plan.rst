@@ -9,7 +9,8 @@ filter one stripe each. The top (``car_top``) turns the decoder's side
 records into a map of per-channel scale and bias, keeps that map in eight
 SRAM banks that the tiles read through a crossbar, and also holds the stripe
 distributor, the output merger and the AXI4-Lite registers. The kit is ASAP7,
-and timing is closed at SS (0.63 V, 100 C) with the core clock at 1.0 GHz.
+and timing is closed at SS (0.63 V, 100 C) with the core clock at 1.1 GHz
+(909 ps) from release 1.3 on. Releases 1.0 to 1.2 ran it at 1.0 GHz.
 
 Everything that is visible at the ports and registers of both levels, and the
 exact filter arithmetic, is specified in `Anoa-CAR interface
@@ -186,7 +187,8 @@ The input side is not a limit. The shared input port needs 4 x 242 beats per
 5,772 cycles, which is 17% of its cycles, and the output port about the
 same.
 
-At 1.0 GHz the target is 647 Mpixel/s, above the 594 MHz pixel rate of a
+At 1.1 GHz the target of 0.627 pixels a cycle is 690 Mpixel/s (627 Mpixel/s
+at the 1.0 GHz of releases 1.0 to 1.2), above the 594 MHz pixel rate of a
 3840x2160 raster at 60 Hz with blanking.
 
 Parameter map
@@ -427,8 +429,8 @@ Clocking
 =============  ============  ============  ==================================
 Clock port     ``func``      ``shift``     Relation
 =============  ============  ============  ==================================
-``clk``        1.0 ns        10 ns         core clock
-``axi_clk``    2.0 ns        10 ns         divided from ``clk`` by the SoC,
+``clk``        0.909 ns      10 ns         core clock
+``axi_clk``    1.818 ns      10 ns         divided from ``clk`` by the SoC,
                                            rising with every other ``clk``
                                            edge
 =============  ============  ============  ==================================
@@ -441,7 +443,7 @@ them by 10% and every slack through a macro is an estimate.
 
 ``axi_clk`` is declared in phase with ``clk``, so the paths between the two
 domains are timed as synchronous. The nearest edge pair is one ``clk`` period
-apart in both directions, so such a path has 1.0 ns. The SoC may bring the two
+apart in both directions, so such a path has 909 ps. The SoC may bring the two
 edges to the pins up to 40 ps apart, either way, so the flow repairs the
 paths between the two clocks against 40 ps more hold uncertainty than
 sign-off uses (``constraints/car_top_flow_margins.sdc``). There are no

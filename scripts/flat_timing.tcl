@@ -24,6 +24,13 @@ set tile_ports [get_pins -quiet {u_tile*/pix_* u_tile*/map_* u_tile*/cfg_* u_til
 # same session adds to the first one's constraints instead of replacing them.
 read_mode $mode
 
+# clock periods as read, for the period check
+set periods [open $out/clocks_$mode.txt w]
+foreach clock [all_clocks] {
+  puts $periods "$mode [get_name $clock] [get_property $clock period]"
+}
+close $periods
+
 set failures {}
 set summary [open $out/summary_$mode.txt w]
 foreach corner {slow fast} {
@@ -61,4 +68,16 @@ foreach corner {slow fast} {
   }
 }
 close $crossing
+
+# SRAM inputs apart from the flops, since their fast view is an estimate
+set macro_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] \
+  -filter "direction == input && name != clk"]
+if {![llength $macro_inputs]} { lappend failures "no SRAM input pins found" }
+set macros [open $out/macro_hold_$mode.txt w]
+foreach corner {slow fast} {
+  set hold [side_figures min $corner -to $macro_inputs]
+  puts $macros [format "%-6s %-5s SRAM inputs, least hold %8s" $mode $corner $hold]
+  if {$hold eq "none" || $hold < 0} { lappend failures "$mode $corner SRAM input hold $hold" }
+}
+close $macros
 if {[llength $failures]} { error "flat timing fails: [join $failures {, }]" }

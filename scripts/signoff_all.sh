@@ -60,6 +60,7 @@ step floorplan-tile make check-tile
 step floorplan-top make check-top
 step slvt make check-slvt
 step handoff make handoff
+step periods make check-periods
 step equiv-route-tile make equiv-route-tile
 step equiv-route-top make equiv-route-top
 step equiv-eco make equiv-eco

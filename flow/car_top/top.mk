@@ -188,7 +188,7 @@ FLAT_INPUTS  := $(TOP_RELEASE_RESULTS)/6_final.v $(TOP_RELEASE_RESULTS)/6_final.
 flat-timing: $(PROJECT_DIR)/scripts/flat_timing.tcl $(PROJECT_DIR)/scripts/flat_timing_load.tcl
 	for file in $(FLAT_INPUTS); do test -f $$file || { echo "flat timing: no $$file"; exit 1; }; done
 	mkdir -p $(FLAT_OUT)
-	rm -f $(FLAT_OUT)/summary*.txt $(FLAT_OUT)/crossing_*.txt $(FLAT_OUT)/func_*.rpt $(FLAT_OUT)/shift_*.rpt
+	rm -f $(FLAT_OUT)/summary*.txt $(FLAT_OUT)/clocks_*.txt $(FLAT_OUT)/macro_hold_*.txt $(FLAT_OUT)/crossing_*.txt $(FLAT_OUT)/func_*.rpt $(FLAT_OUT)/shift_*.rpt
 	status=0; \
 	for mode in func shift; do \
 	  $(call pnr_script,$(PROJECT_DIR)/scripts/flat_timing.tcl,$(FLAT_ENV) FLAT_MODE=$$mode) \
@@ -198,7 +198,9 @@ flat-timing: $(PROJECT_DIR)/scripts/flat_timing.tcl $(PROJECT_DIR)/scripts/flat_
 	  cat $(FLAT_OUT)/summary_func.txt $(FLAT_OUT)/summary_shift.txt; \
 	  echo "setup TNS covers both corners"; echo; \
 	  echo "paths between clk and axi_clk, worst slack in ps"; \
-	  cat $(FLAT_OUT)/crossing_func.txt $(FLAT_OUT)/crossing_shift.txt; } > $(FLAT_OUT)/summary.txt || status=1; \
+	  cat $(FLAT_OUT)/crossing_func.txt $(FLAT_OUT)/crossing_shift.txt; echo; \
+	  echo "SRAM input pins, worst hold slack in ps"; \
+	  cat $(FLAT_OUT)/macro_hold_func.txt $(FLAT_OUT)/macro_hold_shift.txt; } > $(FLAT_OUT)/summary.txt || status=1; \
 	cat $(FLAT_OUT)/summary.txt; \
 	exit $$status
 

@@ -1,0 +1,2 @@
+create_clock -name clk -period 10000.0000 [get_ports {clk}]
+create_clock -name axi_clk -period 10000.0000 [get_ports {axi_clk}]
