@@ -39,9 +39,9 @@ set_load 4 [all_outputs]
 # delays sit 6 ps under the budget to keep hold margin for flat timing.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set input_max 550
+set input_max 540
 set input_min 14
-set output_max 550
+set output_max 540
 set output_min -6
 
 # reset

@@ -38,9 +38,9 @@ set_load 4 [all_outputs]
 # Shift keeps the functional budgets, which are far inside the 10 ns period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set input_max 550
+set input_max 540
 set input_min 14
-set output_max 550
+set output_max 540
 set output_min -6
 
 # scan chains

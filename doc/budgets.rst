@@ -20,18 +20,22 @@ arrival at the tile's registers (``at_mean_arrival clk`` in the SDC).
 Setup
 -----
 
-A crossing has the 1000 ps period less 30 ps of setup uncertainty, so 970 ps
+A crossing has the 909 ps period less 30 ps of setup uncertainty, so 879 ps
 for the launching flop's clock-to-output, the wires on both sides and the
-capturing flop's setup time. We give the outside 550 ps, because the top's part
+capturing flop's setup time. We give the outside 540 ps, because the top's part
 runs through the congested middle band and must cross the channel, and the
-tile keeps 420 ps.
+tile keeps 339 ps. Release 1.2's layouts, re-timed at 909 ps with the old
+550 ps outside budget, kept +81.6 ps inside the tile and +99.9 ps on the top
+side (run B1), so moving 10 ps to the tile leaves each side about 90 ps.
+Releases 1.0 to 1.2 split the 970 ps of a 1.0 ns crossing into 550 and
+420 ps.
 
 At the slow corner a ``DFFHQNx2`` takes about 80 ps from clock to output with a
 light load, and its setup time is about 25 ps. An input therefore leaves about
-395 ps inside the tile for the input buffer and the wire from the south-east
+314 ps inside the tile for the input buffer and the wire from the south-east
 pin group to the port flop, which reaches any point of the tile. An output
-leaves about 340 ps after the tile flop's own clock-to-output. On the top side,
-550 ps covers a flop in the middle band, up to about 100 um of buffered wire
+leaves about 259 ps after the tile flop's own clock-to-output. On the top side,
+540 ps covers a flop in the middle band, up to about 100 um of buffered wire
 and the top flop's setup time.
 
 Hold
@@ -57,11 +61,11 @@ Budgets
      - Min
      - Min in the SDC
    * - all tile inputs, ``rst_n`` included
-     - 550 ps
+     - 540 ps
      - 20 ps
      - 14 ps
    * - all tile outputs
-     - 550 ps
+     - 540 ps
      - 0 ps
      - -6 ps
 
