@@ -14,3 +14,10 @@ set_input_delay {*}$axi_outside -min -15 [get_ports {scan_in[19]}]
 # uncertainty, so that their slack at FF covers that skew after extraction.
 set_clock_uncertainty -hold 48 -from [get_clocks clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -hold 48 -from [get_clocks axi_clk] -to [get_clocks clk]
+
+# The bank SRAMs have a typical-only view, so their fast-corner hold is an
+# estimate (release 1.2 kept +9.6 ps at bank 6's ce_in). Repair gives their
+# inputs 10 ps more hold margin than flops, on the macros' clock pins, which
+# carry the check.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
+set_clock_uncertainty -hold 18 $sram_clock_pins
