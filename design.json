@@ -27,6 +27,7 @@
     "rtl/car_top_merger.sv",
     "rtl/car_top_regs.sv",
     "rtl/car_top_reset.sv",
+    "rtl/car_top_side_input.sv",
     "rtl/car_top.sv"
   ],
   "inc": [],

@@ -44,6 +44,7 @@
       "rtl/car_top_merger.sv",
       "rtl/car_top_regs.sv",
       "rtl/car_top_reset.sv",
+      "rtl/car_top_side_input.sv",
       "rtl/car_top.sv",
       "tb/car_tb_pin_checks.sv",
       "tb/car_top_tb.sv"

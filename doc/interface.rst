@@ -302,8 +302,9 @@ into slots 0, 1, 0, 1 and so on, counting every CTU row it writes since the
 core reset, across pictures too. Each tile reads its CTU rows from slots in the
 same sequence. A slot is, for each stripe, *free*, *written* or *complete*:
 
-* the generator may start a CTU row only in a free slot, and holds
-  ``side_ready`` low while the slot it needs is not free;
+* the generator may start a CTU row only in a free slot, and takes no
+  further record while the slot it needs is not free, so ``side_ready``
+  stays low once the holding register at the pins is full;
 * the slot is complete for stripe ``s`` once every quadrant of CTUs ``15s`` to
   ``15s+14`` of that row has been written;
 * a tile's map read is held in the top's port register until its slot is
@@ -315,9 +316,15 @@ same sequence. A slot is, for each stripe, *free*, *written* or *complete*:
 Flow control
 ------------
 
-``side_ready`` is registered. It is low while ``CTRL.ENABLE`` is 0, while the
-core is in reset, and while the generator waits for a free slot or has a
-record it has not yet placed.
+``side_ready`` is registered. The top keeps one record ahead of the generator
+in a holding register at the pins, which loads ``side_data`` in every cycle in
+which ``side_ready`` is high. ``side_ready`` falls on the edge that takes a
+record and rises again on the edge at which the generator takes that record
+from the holding register. It is therefore low for at least one cycle after
+every record, and stays low while the holding register is full and not being
+emptied, that is while the generator is still placing the previous record or
+waits for a free slot. It is also low while the core is in reset and while
+``CTRL.ENABLE`` is 0. A record taken before ``ENABLE`` falls is still placed.
 
 AXI4-Lite slave
 ===============
@@ -727,7 +734,8 @@ Where requests meet
    * - A tile read of a slot that is not complete for its stripe
      - held in the top's port register until complete
    * - A record that needs a slot that is not free
-     - ``side_ready`` stays low until the slot is free
+     - the record waits in the holding register, and ``side_ready`` stays
+       low until the slot is free and the generator has taken it
    * - AXI write and AXI read held together
      - the write is carried out first
    * - AXI write address before or after its data

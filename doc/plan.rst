@@ -40,6 +40,8 @@ Unit                   Job
 =====================  =======================================================
 stripe distributor     decodes the stripe tag, one 16-beat FIFO for each
                        tile, checks ``sof`` and ``eol`` against its counts
+side input register    holds one side record at the north pins, drives
+                       ``side_ready`` from a flop
 map generator          places side records, looks up map entries, gathers a
                        32x32 quadrant and writes its four words whole
 map crossbar           eight ``fakeram_256x128`` banks, round-robin

@@ -171,6 +171,23 @@ module car_top
     .frame_error(frame_error)
   );
 
+  // Side records
+  logic        record_valid;
+  logic        record_ready;
+  logic [63:0] record_data;
+
+  car_top_side_input u_side_input (
+    .clk(clk),
+    .core_reset(core_reset),
+    .enable(enable),
+    .side_valid(side_valid),
+    .side_ready(side_ready),
+    .side_data(side_data),
+    .hold_valid(record_valid),
+    .generator_ready(record_ready),
+    .hold_data(record_data)
+  );
+
   // Parameter map
   logic                      generator_valid;
   logic [2:0]                generator_bank;
@@ -187,13 +204,12 @@ module car_top
   car_top_generator u_generator (
     .clk(clk),
     .core_reset(core_reset),
-    .enable(enable),
     .height_minus_one(height_minus_one),
     .neutral(neutral),
     .lut(lut),
-    .side_valid(side_valid),
-    .side_ready(side_ready),
-    .side_data(side_data),
+    .side_valid(record_valid),
+    .side_ready(record_ready),
+    .side_data(record_data),
     .record_dropped(record_dropped),
     .generator_valid(generator_valid),
     .generator_bank(generator_bank),

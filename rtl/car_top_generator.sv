@@ -1,16 +1,15 @@
-// Parameter-map generator. Each side record is decoded, checked against the
-// expected position and either dropped or placed into a buffer of one
-// quadrant (4x4 entries). A walker steps through the quadrants in coding
-// order and writes each one as four bank words when the expected position
-// passes it, so quadrants that no record reached still get the neutral
-// entry. CTU rows go to slots 0 and 1 in turn, and a row starts only in a
-// free slot.
+// Parameter-map generator. Each side record is decoded as it is taken,
+// checked against the expected position and either dropped or placed into a
+// buffer of one quadrant (4x4 entries). A walker steps through the quadrants
+// in coding order and writes each one as four bank words when the expected
+// position passes it, so quadrants that no record reached still get the
+// neutral entry. CTU rows go to slots 0 and 1 in turn, and a row starts only
+// in a free slot.
 module car_top_generator
   import car_pkg::*;
 (
   input  logic                         clk,
   input  logic                         core_reset,
-  input  logic                         enable,
   input  logic [HEIGHT_BITS-1:0]       height_minus_one,
   input  logic [31:0]                  neutral,
   input  logic [31:0][31:0]            lut,
@@ -39,7 +38,6 @@ module car_top_generator
 
   typedef enum logic [2:0] {
     IDLE,
-    DECODE,
     CHECK,
     WALK,
     FILL,
@@ -49,45 +47,58 @@ module car_top_generator
 
   state_t state;
 
-  // Record fields
-  logic [51:0] record;
+  // Position and size of the record being placed
+  logic [19:0] record;
   logic [8:0]  bx;
   logic [8:0]  by;
   logic [1:0]  size;
-  logic [1:0]  qp_class;
-  logic [1:0]  mode;
-  logic [11:0] mvx;
-  logic [11:0] mvy;
+  logic [2:0]  block_mask;
+  logic [4:0]  block_area;
   logic        accept;
 
   assign bx = record[8:0];
   assign by = record[17:9];
   assign size = record[19:18];
-  assign qp_class = record[25:24];
-  assign mode = record[27:26];
-  assign mvx = record[39:28];
-  assign mvy = record[51:40];
+  assign block_mask = 3'((4'd1 << size) - 4'd1);
+  assign block_area = (size == 2'd0) ? 5'd1 : (size == 2'd1) ? 5'd4 : 5'd16;
 
   assign accept = side_valid && side_ready;
 
   always_ff @(posedge clk) begin
     if (accept)
-      record <= side_data[51:0];
+      record <= side_data[19:0];
   end
 
+  // CTRL.ENABLE is applied at the pins by the side input. A record already
+  // taken there is placed even when ENABLE falls behind it.
   always_ff @(posedge clk) begin
     if (core_reset)
       side_ready <= 1'b0;
     else
-      side_ready <= enable && (state == IDLE) && !accept;
+      side_ready <= (state == IDLE) && !accept;
   end
 
-  // Decode
+  // Decode, from the incoming record
+  logic [8:0]  new_bx;
+  logic [8:0]  new_by;
+  logic [1:0]  new_size;
+  logic [1:0]  qp_class;
+  logic [1:0]  mode;
+  logic [11:0] mvx;
+  logic [11:0] mvy;
+
+  assign new_bx = side_data[8:0];
+  assign new_by = side_data[17:9];
+  assign new_size = side_data[19:18];
+  assign qp_class = side_data[25:24];
+  assign mode = side_data[27:26];
+  assign mvx = side_data[39:28];
+  assign mvy = side_data[51:40];
+
   logic [8:0]  rows_minus_one;
   logic [5:0]  last_ctu_row;
-  logic [3:0]  side_blocks;
-  logic [2:0]  block_mask;
-  logic [4:0]  block_area;
+  logic [3:0]  new_blocks;
+  logic [2:0]  new_mask;
   logic [11:0] ctu_index;
   logic [5:0]  z;
   logic        outside;
@@ -97,20 +108,19 @@ module car_top_generator
 
   assign rows_minus_one = height_minus_one[HEIGHT_BITS-1:3];
   assign last_ctu_row = height_minus_one[HEIGHT_BITS-1:6];
-  assign side_blocks = 4'd1 << size;
-  assign block_mask = 3'(side_blocks - 4'd1);
-  assign block_area = (size == 2'd0) ? 5'd1 : (size == 2'd1) ? 5'd4 : 5'd16;
+  assign new_blocks = 4'd1 << new_size;
+  assign new_mask = 3'(new_blocks - 4'd1);
 
-  assign ctu_index = {by[8:3], 6'd0} - {4'd0, by[8:3], 2'd0} + {6'd0, bx[8:3]};
-  assign z = {by[2], bx[2], by[1], bx[1], by[0], bx[0]};
+  assign ctu_index = {new_by[8:3], 6'd0} - {4'd0, new_by[8:3], 2'd0} + {6'd0, new_bx[8:3]};
+  assign z = {new_by[2], new_bx[2], new_by[1], new_bx[1], new_by[0], new_bx[0]};
 
-  assign outside = (bx >= 9'd480) || (by > rows_minus_one);
-  assign misaligned = ((bx[2:0] & block_mask) != '0) || ((by[2:0] & block_mask) != '0);
+  assign outside = (new_bx >= 9'd480) || (new_by > rows_minus_one);
+  assign misaligned = ((new_bx[2:0] & new_mask) != '0) || ((new_by[2:0] & new_mask) != '0);
 
   // The row's last block is column 479 and row 8r+7, or R-1 in the last row
-  assign at_row_end = (({1'b0, bx} + {6'd0, side_blocks}) == 10'd480)
-                      && ((({1'b0, by[2:0]} + side_blocks) == 4'd8)
-                          || (({1'b0, by} + {7'd0, block_mask}) >= {1'b0, rows_minus_one}));
+  assign at_row_end = (({1'b0, new_bx} + {6'd0, new_blocks}) == 10'd480)
+                      && ((({1'b0, new_by[2:0]} + new_blocks) == 4'd8)
+                          || (({1'b0, new_by} + {7'd0, new_mask}) >= {1'b0, rows_minus_one}));
 
   function automatic logic below_64(input logic [11:0] value);
     below_64 = (value[11:6] == 6'h00) || ((value[11:6] == 6'h3F) && (value[5:0] != 6'h00));
@@ -134,10 +144,10 @@ module car_top_generator
   logic [3:0]  decoded_lut;
 
   always_ff @(posedge clk) begin
-    if (state == DECODE) begin
+    if (accept) begin
       decoded_bad <= outside || misaligned;
       decoded_index <= {ctu_index, z};
-      decoded_origin <= (bx == '0) && (by == '0);
+      decoded_origin <= (new_bx == '0) && (new_by == '0);
       decoded_row_end <= at_row_end;
       decoded_lut <= {qp_class, motion_class};
     end
@@ -281,11 +291,7 @@ module car_top_generator
       case (state)
         IDLE: begin
           if (accept)
-            state <= DECODE;
-        end
-
-        DECODE: begin
-          state <= CHECK;
+            state <= CHECK;
         end
 
         CHECK: begin
