@@ -9,6 +9,16 @@ set_input_delay {*}$core_outside -min -15 $pixel_in
 set_input_delay {*}$core_outside -min -15 [get_ports {scan_in[16] scan_in[17] scan_in[18]}]
 set_input_delay {*}$axi_outside -min -15 [get_ports {scan_in[19]}]
 
+# The side inputs go straight to the holding register at the north pins,
+# and their paths must fit a narrow window. Hold repair put six or seven
+# buffers on each (about 170 ps at SS) and left 17 to 28 ps of hold at FF
+# (run A2), and flat timing, which counts the budget from a mean arrival that
+# takes in the tiles' registers, reads their setup about 25 ps worse than the
+# top alone (runs A3 and A4). Repair therefore sees them 5 ps later for hold
+# and 25 ps later for setup than the specification's input delays (run A5).
+set_input_delay {*}$core_outside -min 5 $side_in
+set_input_delay {*}$core_outside -max 575 $side_in
+
 # The SoC may bring axi_clk to its pin up to 40 ps away from clk, either
 # way. Paths between the two clocks are repaired against 40 ps more hold
 # uncertainty, so that their slack at FF covers that skew after extraction.
