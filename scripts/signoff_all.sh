@@ -55,6 +55,7 @@ step scan-shift-tile make sim-scan-tile
 step scan-shift-top make sim-scan-top
 step flat-timing make flat-timing
 step map-latency-timing make map-latency-timing
+step sram-sensitivity make sram-sensitivity
 step clock-report make clock-report-top
 step floorplan-tile make check-tile
 step floorplan-top make check-top

@@ -46,7 +46,7 @@ TOP_LEFS     = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 .PHONY: synth-top place-top report-top check-top check-slvt image-top early-top ci-top clean-top \
         route-top grt-top gds-top report-route-top image-routed-top clock-report-top power-sources-top \
-        flat-timing map-latency-timing signoff-top
+        flat-timing map-latency-timing sram-sensitivity signoff-top
 
 # The flow's SDC is the functional one with scan_en and test_mode left free,
 # so that repair also sees the shift paths. Sign-off holds them per mode.
@@ -210,6 +210,16 @@ map-latency-timing: $(PROJECT_DIR)/scripts/flat_timing_load.tcl $(PROJECT_DIR)/s
 	$(call pnr_script,$(PROJECT_DIR)/scripts/map_latency_timing.tcl,$(FLAT_ENV)) \
 	  > $(FLAT_OUT)/map_latency.log 2>&1 || { tail -20 $(FLAT_OUT)/map_latency.log; exit 1; }
 	cat $(FLAT_OUT)/map_latency_summary.txt
+
+# SRAM paths with the macros' view scaled by the logic's corner ratio, an
+# estimate that never fails on its slack
+sram-sensitivity: $(PROJECT_DIR)/scripts/flat_timing_load.tcl $(PROJECT_DIR)/scripts/sram_sensitivity.tcl
+	for file in $(FLAT_INPUTS) $(BUILD)/car_tile/views/insertion.txt; do test -f $$file || { echo "SRAM sensitivity: no $$file"; exit 1; }; done
+	mkdir -p $(FLAT_OUT)
+	rm -f $(FLAT_OUT)/sram_sensitivity.txt
+	$(call pnr_script,$(PROJECT_DIR)/scripts/sram_sensitivity.tcl,$(FLAT_ENV) SRAM_RATIO_SOURCE=$(BUILD)/car_tile/views/insertion.txt) \
+	  > $(FLAT_OUT)/sram_sensitivity.log 2>&1 || { tail -20 $(FLAT_OUT)/sram_sensitivity.log; exit 1; }
+	cat $(FLAT_OUT)/sram_sensitivity.txt
 
 signoff-top: $(TOP_RESULTS)/6_final.gds
 	cd $(PROJECT_DIR) && signoff run signoff/car_top.toml -j $(THREADS) --out build/signoff/car_top
