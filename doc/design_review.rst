@@ -7,8 +7,9 @@ by working concrete cases through it and recomputing its budgets. Every row
 below is a fault shown with such a case, together with the fix that the
 specification now carries and the test or run that covers it. Rows R1 to R11
 come from the review of the first plan, R12 to R17 from the review of the
-revised one, R18 from the review of release 1.0, and R19 to R23 from the
-review of the release 1.2 plan (a smaller die). A fault is *high* when a
+revised one, R18 from the review of release 1.0, R19 to R23 from the
+review of the release 1.2 plan (a smaller die), and G1 to G5 from the review
+of the release 1.3 plan (the 1.1 GHz grade). A fault is *high* when a
 legal case breaks the function or a target, and *medium* when it costs a
 check, an estimate or area without a functional fault.
 
@@ -288,3 +289,53 @@ Assertions in the RTL and the testbench are active in every run.
        mean arrival.
      - FF hold in both modes at the top and in flat timing, run S7 (its
        record gives the pixel and scan inputs' hold)
+   * - G1
+     - The period stood in ``design.json`` and in four SDCs, and the reset
+       pins' bound held 1000 ps as a number. A grade change that missed one
+       of them would build the layout at one period and time the hand-off
+       or flat timing at another, and every check would still pass.
+     - high
+     - One file, ``constraints/clocks.tcl``, sets the periods. The SDCs and
+       the reset bound read it, ``make periods`` writes the JSON entries from
+       it, and ``make check-periods`` fails unless the design files, both
+       levels' hand-off SDCs and flat timing read 0.909 and 1.818 ns.
+     - ``tests/bad/period_1ns`` (fails at 1.0 ns), the period step of run S8
+   * - G2
+     - Closing 909 ps by a pipeline stage in the MAC or a larger tile would
+       change the area and the die before threshold voltage, sizing and a
+       synthesis at the new period were tried. The MAC paths of release 1.2
+       were a ripple of full adders, 886 ps of cells.
+     - medium
+     - Area-neutral steps first, RTL only where a 909 ps report shows a class
+       that they cannot close. The outline is re-derived at 56% of the new
+       synthesized area, and the die stays at most 94,000 um2.
+     - runs B1 and A1 (the tile closes by synthesis at 909 ps), S8
+   * - G3
+     - The side-information pins loaded the generator's record registers
+       through a load enable, so clock derates (44 ps) and hold buffers
+       (191 ps at SS) sat on the pins' path, and no clock tree can give
+       derates back.
+     - high
+     - A holding register at the north pins with ``side_ready`` from a flop,
+       and a decode that takes the record as it arrives, so the record's
+       latency in cycles is unchanged.
+     - runs B1, A1 to A4, the ``registers`` and workload tests, S8
+   * - G4
+     - Every slack into or out of an SRAM rests on a typical-only view with
+       a 10% derate. At the slow corner the logic is about 1.4 times slower
+       than typical, so a 10% derate can hide a miss at 909 ps.
+     - medium
+     - An own run scales the SRAM arcs by the logic's SS/TT and FF/TT
+       ratios (the tile's mean clock arrival at each corner) and reports
+       those slacks as estimates. A negative one is listed open.
+     - ``make sram-sensitivity`` in run S8
+   * - G5
+     - Last timing fixes made by hand on a routed database are lost when
+       ``make`` rebuilds the layout, so a signed-off release could not be
+       rebuilt from its commit.
+     - medium
+     - Every fix is a setting or a script of the base flow. The last
+       setup and hold fixes of release 1.3 are flow-SDC margins on the
+       side inputs and the SRAM pins, read by the flow's own repair before
+       and after routing, so no stage edits the routed database by hand.
+     - runs A2 to A4, and S8 rebuilding both levels from the commit
