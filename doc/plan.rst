@@ -617,8 +617,8 @@ checks count the spare flops apart and require them tied.
 Release 1.1 and its ECO
 =======================
 
-The RTL in ``rtl/`` stays release 1.0's, frozen at commit ``bc1cb02``, and
-``make`` rebuilds the base layers from it with the spares. Release 1.1 adds
+The RTL in ``rtl/`` is frozen (see `RTL freeze`_), and ``make`` rebuilds
+the base layers from it with the spares. Release 1.1 adds
 the read-only ``REVISION`` register (0x014) as a change in metal and via
 layers alone. Its RTL and testbench changes are patches in ``eco/``, which
 ``make eco-sources`` applies to a copy of ``rtl/`` and ``tb/`` in
@@ -700,9 +700,9 @@ repair at FF put its buffers on the same nets. A holding register at the
 north pins takes the pins with one mux each, and the port's own path then has
 the whole 359 ps that the 550 ps budget leaves.
 
-The clock tree stays as it is. The tile's insertion (228.3 ps at SS in
-release 1.2) will move a little with the new tile, and the top's delay chain
-follows the tile's timing view as before. None of the failing
+The clock tree stays as it is. The tile's insertion falls a little with the
+new tile (216.4 ps at SS in run A1, 228.3 ps in release 1.2), and the top's
+delay chain follows the tile's timing view as before. None of the failing
 classes would gain from a later or earlier clock, because the MAC paths
 have their launch and capture on one tree and the side input has no common
 clock path at all.
@@ -710,11 +710,20 @@ clock path at all.
 Outline and hold
 ----------------
 
-The tile outline follows the synthesized area at 56% as before, so a 909 ps
-synthesis that grows the area widens the tile at the same 147.96 um height.
-The die side is two tile heights and the channel, so the die stays at
-305.91 um (93,581 um2) and only the column narrows, by twice the tile's
-growth in width.
+The tile outline follows the synthesized area at 56% as before. Synthesis at
+909 ps gives 8,557.9 um2 of cells and SRAMs (8,479.5 um2 at 1.0 ns), so the
+tile is 107.028 um wide at the same 147.96 um height (run A1). The die side is
+two tile heights and the channel, so the die stays at 305.91 um
+(93,581 um2), and the column narrows from 93.80 to 91.85 um.
+
+The side inputs' paths into the holding register fit a narrow window: hold
+at FF against a 0 ps minimum input delay, and setup in flat timing, which
+counts the 550 ps budget from a mean arrival that takes in the tiles'
+registers and reads these paths about 25 ps worse than the top alone. The
+flow's SDC lets repair see them 5 ps later for hold and 25 ps later for
+setup (runs A2 to A5). These margins and the SRAM hold margin below are the
+last timing fixes of the release. They belong to the base flow, so ``make``
+rebuilds the released layouts without any step by hand.
 
 Hold repair gives the SRAMs' inputs 10 ps more margin than flops' inputs, by
 18 ps of hold uncertainty on the macros' clock pins in the flow's own SDC at
@@ -734,13 +743,21 @@ flat timing run checks them across both levels.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``bc1cb02`` (the last change to ``rtl/``). At
-freeze the testbench reached 99.9% of the RTL's lines and 99.6% of its
+The RTL of release 1.3 is frozen at commit ``08b1bc3``, which adds the side
+input register and the generator's decode on arrival (runs B1 and A1). At
+that freeze the top's testbench reached 99.9% of the RTL's lines and 99.8% of
+its branches, and caught 30 of 30 drawn mutants and 18 of 20 in control
+logic. The tile's RTL is unchanged, and its outline of 107.028 x 147.96 um
+follows from its synthesis at 909 ps. The ECO's patches in ``eco/`` apply to
+this RTL unchanged but for the ``REVISION`` value, 0x01030103.
+
+Releases 1.0 to 1.2 were built from the RTL frozen at commit ``bc1cb02``. At
+that freeze the testbench reached 99.9% of the RTL's lines and 99.6% of its
 branches, and caught 30 of 30 drawn mutants and 16 of 20 in control logic at
-the top, 30 of 30 and 20 of 20 in the tile (run P4's sign-off). The tile
-outline of 101.628 x 154.44 um (15,695 um2) and the die of 318.87 um square
-(101,678 um2) follow from it. A later change to the RTL needs a reason from
-a report, a review or a failing test.
+the top, 30 of 30 and 20 of 20 in the tile (run P4's sign-off).
+
+A later change to the RTL needs a reason from a report, a review or a failing
+test.
 
 Targets
 =======

@@ -348,6 +348,51 @@ the tiles out. Each record gives the paths, the cause and the fix.
      - not run
      - as S7
      - `b1_budget_909.rst`_
+   * - A1
+     - both
+     - routed at 909 ps, synthesis at 909 ps, no RTL change; sign-off's slack group
+     - tile +32.9, top +3.5
+     - tile +8.6, top +11.0 (FF)
+     - not read
+     - not run
+     - not recorded
+     - `a1_a5_closure.rst`_
+   * - A2
+     - car_top
+     - routed with the side input register; slack group and flat timing
+     - top +4.8, flat -16.4 / -40.3
+     - top +8.5 (FF)
+     - not read
+     - not run
+     - not recorded
+     - `a1_a5_closure.rst`_
+   * - A3
+     - car_top
+     - hold margin of repair on the side inputs relaxed by 10 ps
+     - top +12.9, flat -10.2 / -10.2
+     - top +6.3, flat +8.4 (FF)
+     - not read
+     - not run
+     - not recorded
+     - `a1_a5_closure.rst`_
+   * - A4
+     - car_top
+     - 25 ps of setup margin for repair on the side inputs
+     - top +47.2, flat +15.6
+     - top -0.6, flat +4.2 (FF)
+     - not read
+     - not run
+     - not recorded
+     - `a1_a5_closure.rst`_
+   * - A5
+     - car_top
+     - hold relief of 5 ps, setup margin of 25 ps on the side inputs
+     - top +35.3, flat +12.4
+     - top +6.9, flat +8.6 (FF)
+     - not read
+     - not run
+     - not recorded
+     - `a1_a5_closure.rst`_
 
 .. _t1_tile_place.rst: t1_tile_place.rst
 .. _p1_top_place.rst: p1_top_place.rst
@@ -365,6 +410,7 @@ the tiles out. Each record gives the paths, the cause and the fix.
 .. _c1_c2_clock_slew.rst: c1_c2_clock_slew.rst
 .. _s7_release_1_2.rst: s7_release_1_2.rst
 .. _b1_budget_909.rst: b1_budget_909.rst
+.. _a1_a5_closure.rst: a1_a5_closure.rst
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run at each
 level, which the sign-off command's ``record`` check compares against.
