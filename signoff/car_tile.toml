@@ -32,7 +32,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # arrival at the tile's registers.
 [[timing.port]]
 name = "*"
-input_ns = [0.02, 0.55]
-output_ns = [0.0, 0.55]
+input_ns = [0.02, 0.54]
+output_ns = [0.0, 0.54]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
