@@ -98,15 +98,35 @@ wire $gate B $top_low
 wire $gate C $ones
 wire $gate Y $decode
 
+# A clock net is gated when a clock gate drives it, directly or through
+# clock buffers.
+proc gated_clock {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return 0 }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} { return 1 }
+    if {![regexp {^(BUF|INV|HB)} $master]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  error "eco_revision: no end to the clock path above [$net getName]"
+}
+
 # The select register. A spare flop has its clock pin tied, so it is joined
-# to the clock leaf net of the nearest register of the register block. Its QN
-# is the inverted select, buffered for the 32 bits.
+# to the clock leaf net of the nearest register of the register block whose
+# clock no gate stops, since the select must load on every edge. Its QN is
+# the inverted select, buffered for the 32 bits.
 set select_n [new_net select_n]
 set flop [take SDFHx1]
 lassign [$flop getLocation] flop_x flop_y
 set nearest ""
 dict for {name inst} $registers {
   if {![string match u_regs.* $name] || [$inst findITerm CLK] eq "NULL"} continue
+  if {[gated_clock [pin_net $inst CLK]]} continue
   lassign [$inst getLocation] x y
   set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
   if {$nearest eq "" || $distance < $best} {
