@@ -40,7 +40,11 @@ export TILE_FLOW_SDC = $(SDC_FILE)
 # scripts/tile_outline.py derives from the netlist. The core stands 1.08 um
 # inside the outline, because rails that reach the edge become M1 and M2 pins.
 export TILE_HEIGHT       = 147.96
-export TILE_UTILIZATION  = 56
+# The specification's limit holds the tile to 15,700 um2, the outline fixed
+# at RTL freeze. Synthesis at 909 ps gives 0.9% more area than at 1.0 ns,
+# which at 56% would need 15,836 um2, so the utilization is 56.5%, and the
+# outline stays that of release 1.2.
+export TILE_UTILIZATION  = 56.5
 export TILE_MARGIN       = 1.08
 include $(TILE_OUTLINE)
 export MIN_ROUTING_LAYER = M2
