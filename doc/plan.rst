@@ -679,7 +679,7 @@ decode, crossbar stage 2   +33.9 ps       change of their own
 pixel, scan, AXI ports     +32.4, +29.6,  none
                            +80.0 ps
 SRAM inputs, tile and top  +67.8, +39.6   none for setup; 10 ps more hold margin
-                           ps (estimates) in repair (below)
+                           ps, estimates  in repair (below)
 tile port crossings        +81.6 ps in,   outside budget 550 to 540 ps
                            +99.9 ps out
 ``clk``/``axi_clk``        +79.9 ps       none
@@ -710,11 +710,13 @@ clock path at all.
 Outline and hold
 ----------------
 
-The tile outline follows the synthesized area at 56% as before. Synthesis at
-909 ps gives 8,557.9 um2 of cells and SRAMs (8,479.5 um2 at 1.0 ns), so the
-tile is 107.028 um wide at the same 147.96 um height (run A1). The die side is
-two tile heights and the channel, so the die stays at 305.91 um
-(93,581 um2), and the column narrows from 93.80 to 91.85 um.
+Synthesis at 909 ps gives 8,557.9 um2 of cells and SRAMs (8,479.5 um2 at
+1.0 ns). At 56% that needs a tile of 107.028 x 147.96 um (15,836 um2, run A1),
+over the specification's limit of 15,700 um2, which fixed the outline at RTL
+freeze. So the tile keeps release 1.2's outline of 106.056 x 147.96 um
+(15,692 um2) at 56.5% utilization, the denser and cheaper side of the
+target. Sign-off's goal check failed the 56% outline in run R13. The die side is two tile heights and the channel, so the die stays at
+305.91 um (93,581 um2) with the 93.8 um column of release 1.2.
 
 The side inputs' paths into the holding register fit a narrow window: hold
 at FF against a 0 ps minimum input delay, and setup in flat timing, which

@@ -440,6 +440,11 @@ REVISION test          release 1.1 testbench on release 1.0's RTL              `
 REVISION value         release 1.2 testbench on the ECO's RTL with release     ``registers`` reads
                        1.1's value (0x01000101)                                01000101, expected
                                                                                01020102, exit 1
+period check           design files, hand-off SDCs and flat timing at 1.0 ns   clk at 1 ns against the
+(``check-bad``)        (``tests/bad/period_1ns``)                              0.909 ns grade, exit 1
+SRAM sensitivity       tile clock arrivals without the FF corner               ``no ff arrival``, exit 1
+ECO equivalence        ECO with the select flop on a gated clock leaf (first   not equivalent at
+                       release run of 1.3, before the stage's fix)             ``axi_rdata[0]``, exit 1
 top die area           placed release 1.2 top with ``TOP_DIE_AREA_MAX`` at     die area 93581 um2, at
 (``check-top``)        90,000 um2                                              most 90000, exit 2
 =====================  ======================================================  ==========================
