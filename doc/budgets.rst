@@ -90,20 +90,24 @@ Clock arrival at the tile
 The top balances against the tile's insertion delay, which the tile flow
 writes to ``build/car_tile/views/insertion.txt`` with its views. It is the
 mean clock arrival at the tile's registers, measured from an ideal edge at the
-tile's clock pin, the same way the timing views count it. The routed tile
-of release 1.2 (runs S6 and S7) gives these values:
+tile's clock pin, the same way the timing views count it. The routed tiles
+of releases 1.2 (runs S6 and S7) and 1.3 (run A6) give these values:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Insertion delay
+     - Release 1.2
+     - Release 1.3
    * - SS
      - 228.3 ps
+     - 199.9 ps
    * - TT
      - 162.8 ps
+     - 142.1 ps
    * - FF
      - 125.5 ps
+     - 109.5 ps
 
 Note that a real driver at the pin makes the edge slower. With the
 ``BUFx4`` of the budgets in front of the pin, the same registers see the clock
