@@ -393,6 +393,60 @@ the tiles out. Each record gives the paths, the cause and the fix.
      - not run
      - not recorded
      - `a1_a5_closure.rst`_
+   * - S8
+     - both
+     - ``make signoff --release`` on a clean checkout of ``5110602``; stopped in the tile's early sign-off (port limits of 550 ps in the tile's configuration)
+     - not reached
+     - not reached
+     - not read
+     - not run
+     - not reached
+     - `s8_s10_release_1_3.rst`_
+   * - S9
+     - both
+     - ``make signoff`` on a clean checkout of ``064c53a``; 15 of 23 steps; ``--record`` refused in a release, ECO proof not equivalent (gated select clock)
+     - flat +10.6
+     - flat +7.5 (FF)
+     - not read
+     - not run
+     - not recorded
+     - `s8_s10_release_1_3.rst`_
+   * - R13
+     - car_tile
+     - ``signoff run --record`` on S9's layouts; 27 checks pass, the outline goal fails (15,836 um2)
+     - +32.9
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 5,291
+     - `s8_s10_release_1_3.rst`_
+   * - A6
+     - both
+     - tile at 56.5% on release 1.2's outline, both levels rebuilt at 6 threads; slack group and flat timing
+     - tile +34.1, top +29.2, flat +10.9
+     - tile +10.2, top +10.1, flat +9.7 (FF)
+     - not read
+     - not run
+     - tile 5,266, top 6,381
+     - `s8_s10_release_1_3.rst`_
+   * - R14
+     - car_tile
+     - ``signoff run --record`` on A6, SIGNOFF PASS (28 checks)
+     - +34.1
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 5,266
+     - `s8_s10_release_1_3.rst`_
+   * - R15
+     - car_top
+     - ``signoff run --record`` on A6's released top, SIGNOFF PASS (30 checks)
+     - +29.2
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 6,381
+     - `s8_s10_release_1_3.rst`_
 
 .. _t1_tile_place.rst: t1_tile_place.rst
 .. _p1_top_place.rst: p1_top_place.rst
@@ -411,6 +465,7 @@ the tiles out. Each record gives the paths, the cause and the fix.
 .. _s7_release_1_2.rst: s7_release_1_2.rst
 .. _b1_budget_909.rst: b1_budget_909.rst
 .. _a1_a5_closure.rst: a1_a5_closure.rst
+.. _s8_s10_release_1_3.rst: s8_s10_release_1_3.rst
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run at each
 level, which the sign-off command's ``record`` check compares against.

@@ -7,48 +7,46 @@ and bias that the top builds from the video decoder's side information. Four
 copies of one hardened tile (`car_tile`) each filter a 960-pixel stripe, and
 the top (`car_top`) holds the map generator, eight map banks behind a
 crossbar, the stripe distributor, the output merger and the AXI4-Lite
-registers. The kit is ASAP7, timed at SS (0.63 V, 100 C) with a 1.0 GHz core
-clock.
+registers. The kit is ASAP7, timed at SS (0.63 V, 100 C) with a 1.1 GHz core
+clock (909 ps) from release 1.3 on.
 
 ![routed car_top of release 1.2 with its four tiles](doc/images/car_top.png)
 
-Release 1.2 is signed off at both levels. `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of commit `40403a3` with an
-empty `build/` (run S7) rebuilt both levels from the RTL to GDS on the
-smaller die, with the spare cells, the base layout and the metal ECO, and
-gave SIGNOFF PASS under the release bars at `car_tile` and at the released
-top `car_top_eco`, with the lock and the record check compared. Every one of
-the project's own checks passed (21 of 21 steps). Releases 1.0 and 1.1
-remain signed off (see below). `runs/signoff.csv` holds the figures of runs
-R11 (tile) and R12 (top), which renewed it with `--record` on the layouts
-that S7 rebuilt. The picture shows the routed top of S7, and
-`doc/images/car_tile.png` the routed tile. The RTL in `rtl/` is frozen at
-commit `bc1cb02` (see the plan's section on RTL freeze), and the ECO's
-change stands in `eco/`.
+Release 1.3 is not yet signed off by a release run. The layouts of run A6,
+built from commit `e9b18e1`'s inputs at the committed thread count, gave
+SIGNOFF PASS at `car_tile` (run R14, 28 checks) and at the released top
+`car_top_eco` (run R15, 30 checks) with `--record`. The release run S10, one
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `e9b18e1`,
+had not finished when these notes landed. Release 1.2 stays the current
+release.
 
 ## Targets
 
-Figures are those of run S7 on commit `40403a3` (release 1.2), unless the
-last column names another run.
+Figures are those of runs R14 (tile) and R15 (top) on the layouts of run A6,
+built from the inputs of commit `e9b18e1`, unless the last column names
+another run. The release run S10 will rebuild them from a clean checkout.
+Each slack names its path's class.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, both modes, SS and FF | tile +29.9 ps setup, +10.3 ps hold; top +48.3 ps setup, +9.6 ps hold (into a bank's enable pin, an SRAM estimate) | S7 sign-off |
-| flat timing across both levels | same limits | setup +24.4 ps (SS), hold +9.7 ps (FF), both modes, TNS 0; `clk`/`axi_clk` crossing hold 82.2 and 85.9 ps (FF) | S7, `make flat-timing` |
-| map read latency | 7 cycles without contention, every tile port to every bank | 7 cycles at all 32 pairs in simulation; 0 of 896 stage checks fail at SS and FF in flat timing (tightest setup +124.9 ps, top port to bank request; least hold +9.7 ps, bank request to SRAM input) | S7, `make sim-map-latency` and `make map-latency-timing` |
-| sustained throughput | 0.93 x 4 x 31 / 184 = 0.627 pixels a cycle | 0.6615 (ratio 0.982) in the workload run; 0.6605 over a full 3840 x 2160 picture | S7 sign-off, `make sim-full-picture` |
-| MAC columns | 30 to 48, planned 32 | 31 (27,703 tile cells; 31,598 at 37, 35,103 at 46) | T1 |
-| tile cells | estimate 28,000 | 27,699 at synthesis, 312 spare cells added in placement | S7 sign-off |
-| top cells | estimate 14,000 | 32,267 at synthesis of the ECO's RTL (over the estimate, see the plan), 347 spare cells | S7 sign-off |
-| outlines | tile 15,700 um2, top 101,700 um2; release 1.2 die at most 94,000 um2 | tile 15,692 um2 (106.056 x 147.96 um), top 93,581 um2 (305.91 um square) | S7 sign-off, `make check-top` |
-| tile utilization | 56% | 56.0% of the core at synthesis; 62.2% routed, 62.0% without the spares | O1, S7 `scripts/spare_map.py` |
-| SLVT share | at most 28% of cells | tile 10.4%, top 2.0% of the routed cells | S7, `make check-slvt` |
-| static IR drop | 3% a rail: tile 1.0%, top 2.0% | tile 0.25% (VDD) and 0.27% (VSS), top 1.02% (VDD) and 0.80% (VSS) | S7 sign-off |
-| coverage | 90% of lines and branches | top 99.9% and 99.8%, tile 99.8% and 99.5% | S7 sign-off |
-| mutants | 26 of 30, 14 of 20 in control | top 30 and 18, tile 30 and 20 | S7 sign-off |
-| ECO | base layers, pins and outline unchanged | 0 changes, 0 cells added; 40 spares wired and 104 nets rerouted by the stage (107 counted by sign-off) | S7 sign-off (frozen), S7 ECO log |
-| bench time | 40 s for all twelve runs | 23.7 s (top) and 25.6 s (tile) of simulation in sign-off | S7 sign-off |
-| sign-off | SIGNOFF PASS at both levels, with the release bars | tile PASS and top PASS with `--release`; worst clock-pin slew at TT 31.6 ps (tile) and 32.3 ps (top), limit 60 | S7 |
+| clock | 1.1 GHz at SS (909 ps, `axi_clk` 1.818 ns), both modes, SS and FF | tile +34.1 ps setup (MAC multiply into `product`), +10.2 ps hold (a scan link into the configuration registers); top +29.2 ps setup (side input into the holding register's `ready`), +10.1 ps hold (AXI input `axi_wdata[7]` into the slave's write data) | R14/R15 sign-off |
+| flat timing across both levels | same limits | setup +10.9 ps (SS, side input into the holding register's `ready`), hold +9.7 ps (FF), both modes, TNS 0; `clk`/`axi_clk` crossing hold 64.0 and 101.1 ps (FF); SRAM inputs' least hold +19.2 ps (FF) | A6, `make flat-timing` |
+| map read latency | 7 cycles without contention, every tile port to every bank | 7 cycles at all 32 pairs in simulation; 0 of 896 stage checks fail at SS and FF in flat timing at 909 ps (tightest setup +98.4 ps, stage 2, top port to bank request; least hold +24.8 ps, stage 7, response port to tile) | S9 (simulation, same RTL), A6 (timing), `make sim-map-latency` and `make map-latency-timing` |
+| SRAM paths with the SS/TT ratio | estimate, no limit | logic ratio 1.407 (SS/TT) and 0.771 (FF/TT) from the tile's clock arrival; SRAM inputs +64.7 ps setup and +32.6 ps hold, SRAM outputs +413.2 ps setup and +141.5 ps hold | A6, `make sram-sensitivity` |
+| sustained throughput | 0.93 x 4 x 31 / 184 = 0.627 pixels a cycle | 0.6615 (ratio 0.982) in the workload run; 0.6605 over a full 3840 x 2160 picture, 727 Mpixel/s at 1.1 GHz | R14/R15 sign-off, S9 `make sim-full-picture` |
+| MAC columns | 30 to 48, planned 32 | 31 (27,703 tile cells at 1.0 ns; 31,598 at 37, 35,103 at 46) | T1 |
+| tile cells | estimate 28,000 | 27,977 at synthesis at 909 ps, 312 spare cells added in placement | R14/R15 sign-off |
+| top cells | estimate 14,000 | 32,103 at synthesis of the ECO's RTL (over the estimate, see the plan), 347 spare cells | R14/R15 sign-off |
+| outlines | tile 15,700 um2, top 101,700 um2; die at most 94,000 um2 | tile 15,692 um2 (106.056 x 147.96 um), top 93,581 um2 (305.91 um square) | R14/R15 sign-off, `make check-top` |
+| tile utilization | 56% | 56.5% of the core at synthesis, because the 909 ps synthesis needs 15,836 um2 at 56% (see release 1.3); 62.6% routed, 62.4% without the spares | A6, `scripts/spare_map.py` |
+| SLVT share | at most 28% of cells | tile 8.8%, top 2.8% of the routed cells | A6, `make check-slvt` |
+| static IR drop | 3% a rail: tile 1.0%, top 2.0% | tile 0.29% (VDD) and 0.28% (VSS), top 1.09% (VDD) and 0.83% (VSS) | R14/R15 sign-off |
+| coverage | 90% of lines and branches | top 99.9% and 99.8%, tile 99.8% and 99.5% | R14/R15 sign-off |
+| mutants | 26 of 30, 14 of 20 in control | top 30 and 18, tile 30 and 20 | R14/R15 sign-off |
+| ECO | base layers, pins and outline unchanged | 0 changes, 0 cells added; 40 spares wired and 101 nets rerouted by the stage (116 counted by sign-off) | R15 sign-off (frozen), A6 ECO log |
+| bench time | 40 s for all twelve runs | 49.2 s (tile) and 50.8 s (top) of simulation in sign-off while other runs shared the machine, over the 40 s target | R14/R15 sign-off |
+| period | 0.909 ns and 1.818 ns everywhere | design files, both levels' hand-off SDCs and flat timing | A6, `make check-periods` |
+| sign-off | SIGNOFF PASS at both levels, with the release bars | tile PASS and top PASS (with `--record`, not yet `--release`); worst clock-pin slew at TT 31.6 ps (tile) and 26.8 ps (top), limit 60 | R14/R15 (not yet the release run) |
 
 Every slack, power and IR figure that involves an SRAM rests on the kit's
 typical-only view of the `fakeram` macros and is an estimate.
@@ -56,12 +54,12 @@ typical-only view of the `fakeram` macros and is an estimate.
 Sign-off's DRC on ASAP7 runs the flow's KLayout deck on a sample of 10 um
 windows, weighted to dense wiring: 36 of the tile's 165 windows and 193 of
 the top's 961 in each draw. It does not judge the rules that stock blocks
-also break (11 rules at the tile, 15 at the top), and counts their markers
-apart. "DRC passes" in this project means exactly that: no marker in the
-judged rules of the windows drawn. Further draws with `--only drc --seed 2`
-and `--seed 3` at both levels on the layouts of run S7 found nothing either,
-so at most 108 of the tile's 165 windows and 579 of the top's 961 have been
-checked (run record S7).
+also break (11 or 12 rules at the tile, 16 at the top in release 1.3), and
+counts their markers apart. "DRC passes" in this project means exactly that:
+no marker in the judged rules of the windows drawn. In release 1.3, further
+draws with `--only drc --seed 4` and `--seed 5` on the tile of run A6 found
+nothing either; the top's further draws were not run. Release 1.2's draws
+with seeds 2 and 3 on run S7's layouts found nothing at both levels.
 
 The two top control mutants that the sign-off bench cannot kill are
 explained in the verification plan: one changes only a tile port between
@@ -69,6 +67,63 @@ responses and is caught by the four-state check, and the other swaps the
 two luma line memories for reads and writes alike, which no port can see.
 
 Runs are listed in [runs/README.rst](runs/README.rst), each with its record.
+
+## Release 1.3
+
+Release 1.3 is a 1.1 GHz speed grade of the same function, on the die of
+release 1.2, from commit `e9b18e1`. The ports, the map
+latency in cycles, the reference model and the locked testbench are
+unchanged. Run record S8 to S10 follows the release runs.
+
+- The periods stand once, in `constraints/clocks.tcl`: `clk` 909 ps,
+  `axi_clk` 1.818 ns (still `clk` divided by two), shift 10 ns. The SDCs and
+  the reset pins' bound read it, `make periods` writes `design.json`'s
+  clock entries from it, and `make check-periods` fails unless the design
+  files, both levels' hand-off SDCs and flat timing read the grade.
+- The port budgets stay in picoseconds, so each top port's internal share
+  fell by 91 ps (AXI by 182 ps). The tile's 879 ps crossing is split 540 ps
+  outside and 339 ps inside.
+- Release 1.2's layouts re-timed at 909 ps (run B1) failed in two classes:
+  the tile's MAC paths by 61.1 ps, a ripple of full adders that synthesis
+  kept at 1.0 ns, and the top's side input by 42.7 ps, behind 44 ps of clock
+  derate and 191 ps of hold buffers. Synthesis at 909 ps closes the first
+  (+34.1 ps). A holding register at the north pins closes the second: the
+  side input pins load `car_top_side_input` with `side_ready` from a flop,
+  and the generator decodes a record as it takes it, so a record's timing
+  in cycles at the ports is as before. The RTL is frozen at `08b1bc3`.
+- The side input pins' paths must fit a narrow window between hold at FF
+  and setup in flat timing, which reads them about 25 ps worse than the top
+  alone. The flow's SDC lets repair see them 5 ps later for hold and 25 ps
+  later for setup (runs A2 to A5). Repair also gives SRAM inputs 10 ps more
+  hold margin than flops. These are the last timing fixes, and they are part
+  of the base flow.
+- The 909 ps synthesis needs 0.9% more area, and at 56% utilization the
+  tile would be 15,836 um2, over the specification's limit of 15,700 um2
+  (run R13). The tile keeps release 1.2's outline at 56.5%, so the die and
+  the column are those of release 1.2.
+- `REVISION` reads 0x01030103 (base layers 1.3, metal 1.3). In the release
+  run S9 the ECO stage put the select flop on a gated clock leaf, which the
+  ECO's equivalence proof caught. The stage now takes an ungated leaf.
+- `make sram-sensitivity` scales the SRAM arcs by the logic's corner ratio
+  and reports the SRAM paths' slacks as estimates; none is negative.
+
+Open in 1.3:
+
+- The side input pins keep the least setup margin: +29.2 ps at the top and +10.9 ps in flat timing, from `side_valid` into the holding register's `ready` flop, with +9.7 ps of hold in flat timing. The window is
+  narrow, so a placement change can move either end of it.
+- The tile's utilization is 56.5% against the requirement's 56%, because
+  the locked outline limit binds first.
+- Every SRAM figure rests on the kit's typical-only view of the `fakeram`
+  macros and is an estimate, the sensitivity run included.
+- Sign-off's DRC judges a sample of windows, as said above, and the rules
+  that stock blocks break are not judged.
+- The base top's own configuration (`signoff/car_top.toml`) was not signed
+  off for release 1.3, since its layers are judged inside the released top.
+- `signoff/pending` lists that the locked cell limits (56,000 and 28,000)
+  are twice the requirements' estimates.
+- The top is 32,103 cells against the 14,000 estimate.
+- Two top control mutants survive in sign-off (18 of 20, bar 14), as in
+  1.0 to 1.2.
 
 ## Release 1.2
 
@@ -211,7 +266,7 @@ with NumPy, and pictures on OpenROAD. `patch` applies the ECO's patches.
 | Folder | What it holds |
 |---|---|
 | `doc/` | the specification (`plan.rst`), ports and registers (`interface.rst`), port budgets, review table, verification plan, integration notes, and the generated tables of the hand-off (`doc/handoff/`) |
-| `rtl/` | SystemVerilog, one module per file, as frozen for release 1.0 |
+| `rtl/` | SystemVerilog, one module per file, as frozen for release 1.3 (`08b1bc3`) |
 | `eco/` | the ECO's RTL and testbench changes as patches |
 | `tb/` | the top-level testbench and the macro models |
 | `model/` | the reference model and test-case generator |
