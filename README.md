@@ -10,7 +10,7 @@ crossbar, the stripe distributor, the output merger and the AXI4-Lite
 registers. The kit is ASAP7, timed at SS (0.63 V, 100 C) with a 1.1 GHz core
 clock (909 ps) from release 1.3 on.
 
-![routed car_top of release 1.2 with its four tiles](doc/images/car_top.png)
+![routed car_top of release 1.3 with its four tiles](doc/images/car_top.png)
 
 Release 1.3 is not yet signed off by a release run. The layouts of run A6,
 built from commit `e9b18e1`'s inputs at the committed thread count, gave
