@@ -43,15 +43,16 @@ Clocks
 ===========  ==============  ============  ===================================
 Pin          Functional      Scan shift    Source
 ===========  ==============  ============  ===================================
-``clk``      1.0 GHz         100 MHz       core clock
-``axi_clk``  500 MHz         100 MHz       ``clk`` divided by two, rising with
+``clk``      1.1 GHz         100 MHz       core clock (909 ps; 1.0 GHz in
+                                           releases 1.0 to 1.2)
+``axi_clk``  550 MHz         100 MHz       ``clk`` divided by two, rising with
                                            every other rising edge of ``clk``
 ===========  ==============  ============  ===================================
 
 The block times every path between ``clk`` and ``axi_clk`` as synchronous,
-so the two must reach its pins in phase. The paths between them keep 82.2 ps
-of hold slack at the fast corner (``clk`` to ``axi_clk``, 85.9 ps the other
-way) and over 170 ps of setup slack at the slow corner in run S7's flat
+so the two must reach its pins in phase. The paths between them keep 64.0 ps
+of hold slack at the fast corner (``clk`` to ``axi_clk``, 101.1 ps the other
+way) and over 190 ps of setup slack at the slow corner in run A6's flat
 timing, so the SoC's tree must deliver each rising edge of ``axi_clk``
 within 40 ps of the matching edge of ``clk``. The flow repairs these paths
 for that skew. Both clocks must run whenever a reset is asserted or
@@ -400,12 +401,18 @@ about are these:
 
 * Every SRAM figure rests on the macros' typical-only view, as described
   above.
-* The top has 32,267 cells at synthesis of release 1.2's RTL against an
+* The top has 32,103 cells at synthesis of release 1.3's RTL against an
   estimate of 14,000. Its die is 305.91 um from release 1.2 on (318.87 um
   in 1.0 and 1.1).
-* The hold margin at the fast corner is 9.6 ps at the top (run S7), into
-  the enable pin of a bank, whose view is an estimate, and 9.7 ps in flat
-  timing, against 8 ps of hold uncertainty already counted.
-* The top's setup margin is +48.3 ps at SS (flat timing +24.4 ps), on the
-  paths from the side information inputs into the map generator's record
-  registers (run record C1 and C2).
+* From release 1.3 the core clock is 909 ps and ``axi_clk`` 1.818 ns. The
+  port budgets are unchanged in picoseconds, and the stand-alone SDCs of the
+  hand-off carry the new periods.
+* The hold margin at the fast corner is +10.1 ps at the top, on the AXI
+  input ``axi_wdata[7]``, and +9.7 ps in flat timing, against 8 ps of hold
+  uncertainty already counted. The SRAM inputs keep +19.2 ps in flat timing
+  (runs R15 and A6).
+* The top's setup margin is +29.2 ps at SS (flat timing +10.9 ps), on the
+  path from ``side_valid`` into the side input register's ``ready`` flop at
+  the north pins. The side input pins leave a narrow window between hold
+  and setup, so the SoC should keep them within the 550 ps input budget and
+  the 0 ps minimum (run record A1 to A5).
