@@ -239,17 +239,18 @@ scan, pin-track and SLVT checks and their bad inputs, proves the placed
 netlist equal to the RTL, and runs the early sign-off. It then takes the top
 through placement with its floorplan check and early sign-off, and runs
 the ECO's patched testbench. It ends with a line `N passed, M failed`.
-It took 14.9 minutes on a clean clone of `40403a3` with an empty HOME (6
-passed, 0 failed), while run S7 shared the machine.
+It took 32 minutes on a clean clone of `e9b18e1` with an empty HOME (6
+passed, 0 failed), at low priority while run S10 shared the machine.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, with the
 base layout, the ECO and the hand-off, and runs the sign-off command at the
 tile and at the released top and the project's own checks (outside CI): the
 four-state X check, the full-picture simulation, the map latency in
 simulation and in flat timing, scan shift through every chain of both
-levels, flat timing, the clock arrivals at the tile ports, the floorplan and
-SLVT checks, the hand-off views (`make handoff`) and the equivalence proofs
-of the routed netlists. Run S7 took 61.7 minutes.
+levels, flat timing, the map stages and the SRAM sensitivity in flat timing,
+the clock arrivals at the tile ports, the floorplan and SLVT checks, the
+hand-off views (`make handoff`), the period check and the equivalence proofs
+of the routed netlists. Run S7 took 61.7 minutes, and run S10 @S10TIME@.
 
 ## Tools
 
