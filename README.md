@@ -250,7 +250,7 @@ simulation and in flat timing, scan shift through every chain of both
 levels, flat timing, the map stages and the SRAM sensitivity in flat timing,
 the clock arrivals at the tile ports, the floorplan and SLVT checks, the
 hand-off views (`make handoff`), the period check and the equivalence proofs
-of the routed netlists. Run S7 took 61.7 minutes, and run S10 @S10TIME@.
+of the routed netlists. Run S7 took 61.7 minutes.
 
 ## Tools
 
