@@ -55,4 +55,82 @@ bench took 49.2 s (tile) and 50.8 s (top) of simulation, over the project's
 own 40 s target.
 
 S10, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
-``e9b18e1``, had not finished when this record was first written.
+``e9b18e1``, rebuilt routed DEFs of the tile and of the released top that
+equal run A6's line for line. Its tile sign-off passed with the release bars
+and the record compared::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS car_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release sign-off and the project's own checks after it were still
+running when this record was last written, so release 1.3 is not claimed as
+signed off by a release run. The CI run on a clean clone of ``e9b18e1`` with
+an empty HOME passed 6 of 6 steps in 32 minutes, at low priority beside S10.
+Further DRC draws with ``--seed 4`` and ``--seed 5`` on the tile (A6's layout,
+equal to S10's) found no marker in the judged rules. The top's further draws
+were stopped unfinished to leave the machine to S10. The bench took 56.1 s of
+simulation in S10's tile sign-off, against the project's 40 s target, while CI
+shared the machine (25.6 s in run S7), and is listed as a miss.
+
+Release 1.2 against release 1.3
+===============================
+
+Figures of 1.2 are run S7's. Those of 1.3 are runs R14 and R15 (sign-off) and A6 (own checks), whose layouts S10 rebuilt, unless marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (S7)
+     - 1.3 (R14, R15, A6)
+   * - ``clk`` and ``axi_clk`` periods
+     - 1.0 and 2.0 ns
+     - 0.909 and 1.818 ns
+   * - tile setup SS, hold FF
+     - +29.9, +10.3 ps
+     - +34.1, +10.2 ps
+   * - top setup SS, hold FF
+     - +48.3, +9.6 ps
+     - +29.2, +10.1 ps
+   * - flat setup SS, hold FF
+     - +24.4, +9.7 ps
+     - +10.9, +9.7 ps
+   * - map stages, tightest setup, least hold
+     - +124.9, +9.7 ps
+     - +98.4, +24.8 ps
+   * - ``clk``/``axi_clk`` crossing hold FF
+     - 82.2, 85.9 ps
+     - 64.0, 101.1 ps
+   * - least hold at SRAM inputs, flat FF
+     - +9.7 ps
+     - +19.2 ps
+   * - SRAM paths scaled by 1.40 (SS/TT), 0.77 (FF/TT)
+     - not run
+     - inputs +64.7 setup, +32.6 hold; outputs +413.2, +141.5 ps (estimates)
+   * - tile insertion delay SS, FF (views)
+     - 228.3, 125.5 ps
+     - 199.9, 109.5 ps
+   * - top register mean arrival SS, FF (tree, estimate)
+     - 471.0, 271.4 ps
+     - 445.6, 257.4 ps (A6)
+   * - SLVT tile, top
+     - 10.4%, 2.0%
+     - 8.8%, 2.8%
+   * - power tile, top (TT, workload)
+     - 30.6, 178.9 mW
+     - 32.8, 191.5 mW
+   * - IR tile VDD/VSS, top VDD/VSS
+     - 0.25/0.27%, 1.02/0.80%
+     - 0.29/0.28%, 1.09/0.83%
+   * - die, tile outline
+     - 93,581 um2, 106.056 x 147.96 um
+     - same
+   * - tile utilization at synthesis, routed
+     - 56.0%, 62.2%
+     - 56.5%, 62.6%
+   * - cells at synthesis, tile and top
+     - 27,699, 32,267
+     - 27,977, 32,103
+   * - wire length tile, top
+     - 186,452, 456,491 um
+     - 189,784, 451,622 um

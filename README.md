@@ -17,8 +17,9 @@ built from commit `e9b18e1`'s inputs at the committed thread count, gave
 SIGNOFF PASS at `car_tile` (run R14, 28 checks) and at the released top
 `car_top_eco` (run R15, 30 checks) with `--record`. The release run S10, one
 `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `e9b18e1`,
-had not finished when these notes landed. Release 1.2 stays the current
-release.
+rebuilt exactly those layouts and passed its tile sign-off with the release
+bars, but its top sign-off had not finished when these notes landed.
+Release 1.2 stays the current release.
 
 ## Targets
 
