@@ -62,9 +62,12 @@ and the record compared::
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS car_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release sign-off and the project's own checks after it were still
-running when this record was last written, so release 1.3 is not claimed as
-signed off by a release run. The CI run on a clean clone of ``e9b18e1`` with
+The top's release sign-off passed too::
+
+    SIGNOFF PASS car_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The project's own checks after the sign-off steps were still running when
+this record was last written (the X check had passed). The CI run on a clean clone of ``e9b18e1`` with
 an empty HOME passed 6 of 6 steps in 32 minutes, at low priority beside S10.
 Further DRC draws with ``--seed 4`` and ``--seed 5`` on the tile (A6's layout,
 equal to S10's) found no marker in the judged rules. The top's further draws

@@ -12,21 +12,24 @@ clock (909 ps) from release 1.3 on.
 
 ![routed car_top of release 1.3 with its four tiles](doc/images/car_top.png)
 
-Release 1.3 is not yet signed off by a release run. The layouts of run A6,
-built from commit `e9b18e1`'s inputs at the committed thread count, gave
-SIGNOFF PASS at `car_tile` (run R14, 28 checks) and at the released top
-`car_top_eco` (run R15, 30 checks) with `--record`. The release run S10, one
-`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `e9b18e1`,
-rebuilt exactly those layouts and passed its tile sign-off with the release
-bars, but its top sign-off had not finished when these notes landed.
-Release 1.2 stays the current release.
+Release 1.3 is signed off at both levels by its release run. `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of commit `e9b18e1` with an
+empty `build/` (run S10) rebuilt both levels from the RTL to GDS at 909 ps,
+with the spare cells, the base layout and the metal ECO, and gave SIGNOFF
+PASS under the release bars at `car_tile` (29 checks) and at the released
+top `car_top_eco` (31 checks), with the lock and the record check compared.
+Its routed layouts equal those of run A6, on which runs R14 and R15 renewed
+`runs/signoff.csv` with `--record`, so the figures below are S10's. The
+project's own checks that follow the sign-off in S10 were still running when
+these notes landed (run record S8 to S10 says which had passed). The RTL in
+`rtl/` is frozen at commit `08b1bc3`, and the ECO's change stands in `eco/`.
+Releases 1.0 to 1.2 remain signed off at 1.0 GHz (see below).
 
 ## Targets
 
 Figures are those of runs R14 (tile) and R15 (top) on the layouts of run A6,
-built from the inputs of commit `e9b18e1`, unless the last column names
-another run. The release run S10 will rebuild them from a clean checkout.
-Each slack names its path's class.
+which release run S10 rebuilt and signed off with the same figures, unless
+the last column names another run. Each slack names its path's class.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -47,7 +50,7 @@ Each slack names its path's class.
 | ECO | base layers, pins and outline unchanged | 0 changes, 0 cells added; 40 spares wired and 101 nets rerouted by the stage (116 counted by sign-off) | R15 sign-off (frozen), A6 ECO log |
 | bench time | 40 s for all twelve runs | 49.2 s (tile) and 50.8 s (top) of simulation in sign-off while other runs shared the machine, over the 40 s target | R14/R15 sign-off |
 | period | 0.909 ns and 1.818 ns everywhere | design files, both levels' hand-off SDCs and flat timing | A6, `make check-periods` |
-| sign-off | SIGNOFF PASS at both levels, with the release bars | tile PASS and top PASS (with `--record`, not yet `--release`); worst clock-pin slew at TT 31.6 ps (tile) and 26.8 ps (top), limit 60 | R14/R15 (not yet the release run) |
+| sign-off | SIGNOFF PASS at both levels, with the release bars | tile PASS and top PASS with `--release` in S10 (R14/R15 with `--record`); worst clock-pin slew at TT 31.6 ps (tile) and 26.8 ps (top), limit 60 | S10, R14/R15 |
 
 Every slack, power and IR figure that involves an SRAM rests on the kit's
 typical-only view of the `fakeram` macros and is an estimate.
