@@ -66,8 +66,12 @@ The top's release sign-off passed too::
 
     SIGNOFF PASS car_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-The project's own checks after the sign-off steps were still running when
-this record was last written (the X check had passed). The CI run on a clean clone of ``e9b18e1`` with
+All 23 steps passed in 125.7 minutes (``23 passed, 0 failed``): the X check,
+the full picture (0.6605 pixels a cycle), the map latency in simulation and
+in flat timing (0 of 896 stage checks failing), scan shift at both levels,
+flat timing, the SRAM sensitivity, the clock report, the floorplan and SLVT
+checks, the hand-off with its tables byte-equal to the committed ones, the
+period check and the three equivalence proofs. The CI run on a clean clone of ``e9b18e1`` with
 an empty HOME passed 6 of 6 steps in 32 minutes, at low priority beside S10.
 Further DRC draws with ``--seed 4`` and ``--seed 5`` on the tile (A6's layout,
 equal to S10's) found no marker in the judged rules. The top's further draws
