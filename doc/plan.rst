@@ -734,6 +734,82 @@ is an estimate, and release 1.2 lost 10 ps of it between repair and sign-off
 (+20.1 ps in run S6, +9.6 ps at bank 6's ``ce_in`` in run S7). Flat timing
 reports the least hold at macro inputs on a line of its own.
 
+Power and area of release 1.4
+=============================
+
+Release 1.4 keeps the 909 ps grade and brings the tile back to 56% on release
+1.2's outline, with less logic energy per cycle. The tile outline stays
+106.056 x 147.96 um (core 103.896 x 145.80 um, 15,148.0 um2), because the
+top's die, column and channels are built around it. The outline is now set in
+the tile's flow configuration, and the utilization target of 56% belongs to
+the floorplan check alone. That check requires the synthesized cells and
+SRAMs to fill more than 55% and at most 56% of the core (8,331.4 to
+8,482.9 um2, measured at their LEF sizes) and fails on any other outline.
+Only synthesis and RTL can move that figure, and release 1.3's freeze gave
+8,557.9 um2, 75 um2 over.
+
+Where the power goes
+--------------------
+
+Sign-off's power item counts each SRAM twice: once by its Liberty model, at
+the activity of the workload, and once as the fixed allowance of the
+specification (2.5 mW for a 256x128 macro and 1.5 mW for a 256x64). Release
+1.3's logic, everything but the allowance, was 24.8 mW in a tile and
+40.2 mW for the top's own cells (runs R14 and R15, at TT). Nearly half of it
+was the SRAM models' clock pins, which draw 1.345 pJ on every edge whether
+the macro is enabled or not:
+
+==========================================  ===========  ===========
+Release 1.3, logic power at TT              Tile         Top's own
+==========================================  ===========  ===========
+SRAM clock pins (4 and 8 macros)            11.8 mW      23.7 mW
+other SRAM pins and leakage                 0.5 mW       1.0 mW
+flops                                       7.1 mW       10.1 mW
+clock gates, buffers, inverters, logic      5.4 mW       5.4 mW
+all logic                                   24.8 mW      40.2 mW
+==========================================  ===========  ===========
+
+The macros are enabled in few cycles of the workload: a feature memory in
+4.5%, a luma memory in 3.4% and a map bank in 0.44%. The breakdown of run H0
+gives the rest by unit, flop group and clock-tree level.
+
+Fixes and their share
+---------------------
+
+The target is 9% less logic energy per cycle than release 1.3, which is
+12.6 mW at the top, with the tile at most 30.6 mW and the top's own logic at
+most 36.5 mW. We split it over two RTL changes, each with a line of the
+breakdown as its reason. Expected figures come from the 1.3 activity and
+are estimates until the release run measures them.
+
+=================================  =========  ==========  ========  ====================================
+Fix                                Tile       Top's own   Tile      Slack it spends
+                                                          area
+=================================  =========  ==========  ========  ====================================
+a clock gate in each SRAM          -11.4 mW   -23.6 mW    +1 um2    SRAM input hold (the macro clock
+wrapper, enabled by the access                                      comes one gate later), SRAM read
+                                                                    paths, bank enables into the gate
+one clock gate per group of        -0.5 mW    none        -125 um2  layer-1 and layer-2 operand select
+line-buffer registers that load                                     (the windows launch it one gate
+once a step or less (windows,                                       later)
+history, gather, read data)
+=================================  =========  ==========  ========  ====================================
+
+Together they cut the top's power_mw by about 71 mW, far past the 12.6 mW
+target, and nearly all of it is the SRAM models' clock-pin energy. That part
+rests on the kit's typical-only SRAM view, so it is an estimate, and we
+report the standard cells' logic power on a line of its own as well. The
+multiplier operands get no gate: the MAC columns are busy in about 98% of
+their cycles, and a gate between the operand registers and the multiplier
+would sit on the tile's worst path.
+
+The 16 line-buffer clock gates give back 118 um2 at synthesis (8,433.5 um2,
+55.67% of the core, with the SRAM gates in), so no area recovery is needed
+from synthesis effort. A synthesis at high effort was tried on the SRAM
+gates alone: 8,493.4 um2, still over the band, with a worse slack estimate
+(-41.6 ps against -28.4 ps). Sizing and Vt recovery on the routed design,
+fewer clock buffers and fewer hold buffers were not tried for release 1.4.
+
 Port budgets
 ============
 
@@ -745,12 +821,16 @@ flat timing run checks them across both levels.
 RTL freeze
 ==========
 
-The RTL of release 1.3 is frozen at commit ``08b1bc3``, which adds the side
+The RTL of release 1.4 is frozen at the commit that adds the clock gates of
+the section *Power and area of release 1.4*. The ECO's patches in ``eco/``
+apply to it unchanged but for the ``REVISION`` value, 0x01040104.
+
+The RTL of release 1.3 was frozen at commit ``08b1bc3``, which adds the side
 input register and the generator's decode on arrival (runs B1 and A1). At
 that freeze the top's testbench reached 99.9% of the RTL's lines and 99.8% of
 its branches, and caught 30 of 30 drawn mutants and 18 of 20 in control
-logic. The tile's RTL is unchanged, and its outline of 107.028 x 147.96 um
-follows from its synthesis at 909 ps. The ECO's patches in ``eco/`` apply to
+logic. The tile's RTL was unchanged, and it kept release 1.2's outline at 56.5%
+utilization. The ECO's patches in ``eco/`` apply to
 this RTL unchanged but for the ``REVISION`` value, 0x01030103.
 
 Releases 1.0 to 1.2 were built from the RTL frozen at commit ``bc1cb02``. At
