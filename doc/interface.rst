@@ -417,11 +417,13 @@ Release  REVISION    Layers
 1.1      0x01000101  base layers of 1.0, metal layers of 1.1
 1.2      0x01020102  base layers of 1.2, metal layers of 1.2
 1.3      0x01030103  base layers of 1.3, metal layers of 1.3
+1.4      0x01040104  base layers of 1.4, metal layers of 1.4
 =======  ==========  ==========================================
 
-Releases 1.2 (a smaller die) and 1.3 (the 1.1 GHz grade) have new base
-layers, and the register is added to them by the same metal change as in
-1.1, so both fields read the release. A write
+Releases 1.2 (a smaller die), 1.3 (the 1.1 GHz grade) and 1.4 (clock
+gating for power and area) have new base layers, and the register is added
+to them by the same metal change as in 1.1, so both fields read the
+release. A write
 to ``REVISION`` is answered with OKAY and changes nothing. Each bit is driven by a tie cell, so that a later metal-only release changes
 the metal fields by rewiring alone. The read timing is that of every other
 local register.
