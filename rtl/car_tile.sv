@@ -197,6 +197,7 @@ module car_tile
   ) u_luma (
     .clk(clk),
     .rst_n(local_rst_n),
+    .test_mode(test_mode),
     .launch(launch),
     .phase(phase),
     .luma_column_valid(luma_column_valid),
@@ -217,6 +218,7 @@ module car_tile
   car_tile_feature_buffer u_feature (
     .clk(clk),
     .rst_n(local_rst_n),
+    .test_mode(test_mode),
     .launch(launch),
     .feature_column_valid(feature_column_valid),
     .feature_lane(feature_lane),

@@ -7,6 +7,7 @@ module car_tile_feature_buffer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // next step
   input  logic        launch,
@@ -59,22 +60,40 @@ module car_tile_feature_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (launch && feature_column_valid) begin
-      for (int channel = 0; channel < 4; channel++) begin
-        for (int row = 0; row < 3; row++) begin
-          window[9*channel + 3*row] <= window[9*channel + 3*row + 1];
-          window[9*channel + 3*row + 1] <= window[9*channel + 3*row + 2];
-          window[9*channel + 3*row + 2] <= column[row][channel];
-        end
+  // window shift
+  logic window_clk;
+
+  car_clock_gate u_window_gate (
+    .clk(clk),
+    .enable(launch && feature_column_valid),
+    .test_enable(test_mode),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int row = 0; row < 3; row++) begin
+        window[9*channel + 3*row] <= window[9*channel + 3*row + 1];
+        window[9*channel + 3*row + 1] <= window[9*channel + 3*row + 2];
+        window[9*channel + 3*row + 2] <= column[row][channel];
       end
     end
   end
 
   // layer-1 results, four positions a word
-  always_ff @(posedge clk) begin
-    if (feature_valid)
-      gather[position[1:0]] <= feature;
+  for (genvar lane = 0; lane < 4; lane++) begin : g_gather
+    logic gather_clk;
+
+    car_clock_gate u_gate (
+      .clk(clk),
+      .enable(feature_valid && position[1:0] == 2'(lane)),
+      .test_enable(test_mode),
+      .gated_clk(gather_clk)
+    );
+
+    always_ff @(posedge gather_clk) begin
+      gather[lane] <= feature;
+    end
   end
 
   always_comb begin
@@ -157,15 +176,24 @@ module car_tile_feature_buffer
     car_sram_256x128 u_sram (
       .clk(clk),
       .enable(enable),
+      .test_mode(test_mode),
       .write(write),
       .addr(write ? write_address : read_address),
       .wdata(write_data),
       .rdata(read_data[memory])
     );
 
-    always_ff @(posedge clk) begin
-      if (read_capture)
-        stored_word[memory] <= read_data[memory];
+    logic capture_clk;
+
+    car_clock_gate u_capture_gate (
+      .clk(clk),
+      .enable(read_capture),
+      .test_enable(test_mode),
+      .gated_clk(capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      stored_word[memory] <= read_data[memory];
     end
   end
 

@@ -12,6 +12,7 @@ module car_tile_luma_buffer
 )(
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_mode,
 
   // next step
   input  logic                          launch,
@@ -72,28 +73,37 @@ module car_tile_luma_buffer
   assign pixel[1] = middle_stored;
   assign pixel[2] = input_needed ? input_pixel : middle_stored;
 
+  // launch gate
+  logic launch_clk;
+
+  car_clock_gate u_launch_gate (
+    .clk(clk),
+    .enable(launch),
+    .test_enable(test_mode),
+    .gated_clk(launch_clk)
+  );
+
   // Window columns shift west on every launch. The top bit is inverted on the
   // way in, which turns luma into the signed operand luma minus 512.
-  always_ff @(posedge clk) begin
-    if (launch) begin
-      for (int row = 0; row < 3; row++) begin
-        window[3*row] <= window[3*row+1];
-        window[3*row+1] <= window[3*row+2];
-        window[3*row+2] <= {!pixel[row][PIXEL_BITS-1], pixel[row][PIXEL_BITS-2:0]};
-      end
+  always_ff @(posedge launch_clk) begin
+    for (int row = 0; row < 3; row++) begin
+      window[3*row] <= window[3*row+1];
+      window[3*row+1] <= window[3*row+2];
+      window[3*row+2] <= {!pixel[row][PIXEL_BITS-1], pixel[row][PIXEL_BITS-2:0]};
     end
   end
 
   // Center pixel for layer 3. The history holds the top row of the columns
   // that have left the window, and the carry registers keep the pixel of a
   // launched step until its layer-3 result comes out.
+  always_ff @(posedge launch_clk) begin
+    history[0] <= {!window[0][PIXEL_BITS-1], window[0][PIXEL_BITS-2:0]};
+    for (int index = 1; index < CENTER_DELAY; index++)
+      history[index] <= history[index-1];
+    carry[0] <= history[CENTER_DELAY-1];
+  end
+
   always_ff @(posedge clk) begin
-    if (launch) begin
-      history[0] <= {!window[0][PIXEL_BITS-1], window[0][PIXEL_BITS-2:0]};
-      for (int index = 1; index < CENTER_DELAY; index++)
-        history[index] <= history[index-1];
-      carry[0] <= history[CENTER_DELAY-1];
-    end
     for (int stage = 1; stage < CARRY_STAGES; stage++) begin
       if (phase[stage*K-1])
         carry[stage] <= carry[stage-1];
@@ -103,9 +113,19 @@ module car_tile_luma_buffer
   assign center_pixel = carry[CARRY_STAGES-1];
 
   // incoming line, six pixels a word
-  always_ff @(posedge clk) begin
-    if (launch && input_needed && luma_column_valid)
-      gather[luma_lane] <= input_pixel;
+  for (genvar lane = 0; lane < 6; lane++) begin : g_gather
+    logic gather_clk;
+
+    car_clock_gate u_gate (
+      .clk(clk),
+      .enable(launch && input_needed && luma_column_valid && luma_lane == 3'(lane)),
+      .test_enable(test_mode),
+      .gated_clk(gather_clk)
+    );
+
+    always_ff @(posedge gather_clk) begin
+      gather[lane] <= input_pixel;
+    end
   end
 
   // memory access schedule
@@ -146,15 +166,24 @@ module car_tile_luma_buffer
     car_sram_256x64 u_sram (
       .clk(clk),
       .enable(enable),
+      .test_mode(test_mode),
       .write(write),
       .addr(write ? write_address : read_address),
       .wdata({4'd0, gather[5], gather[4], gather[3], gather[2], gather[1], gather[0]}),
       .rdata(read_data[memory])
     );
 
-    always_ff @(posedge clk) begin
-      if (read_capture)
-        stored_word[memory] <= read_data[memory];
+    logic capture_clk;
+
+    car_clock_gate u_capture_gate (
+      .clk(clk),
+      .enable(read_capture),
+      .test_enable(test_mode),
+      .gated_clk(capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      stored_word[memory] <= read_data[memory];
     end
   end
 

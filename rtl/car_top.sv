@@ -233,6 +233,7 @@ module car_top
   car_top_crossbar u_crossbar (
     .clk(clk),
     .core_reset(core_reset),
+    .test_mode(test_mode),
     .tile_req_valid(tile_req_valid),
     .tile_req_addr(tile_req_addr),
     .tile_rsp_valid(tile_rsp_valid),

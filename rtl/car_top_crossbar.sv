@@ -8,6 +8,7 @@ module car_top_crossbar
 (
   input  logic                              clk,
   input  logic                              core_reset,
+  input  logic                              test_mode,
 
   // tile map ports
   input  logic [3:0]                        tile_req_valid,
@@ -181,6 +182,7 @@ module car_top_crossbar
     car_sram_256x128 u_sram (
       .clk(clk),
       .enable(bank_enable[bank]),
+      .test_mode(test_mode),
       .write(bank_write[bank]),
       .addr(bank_row[bank]),
       .wdata(write_data),
