@@ -63,7 +63,7 @@ $(TILE_STAMPS)/synth.sha: FORCE
 	@$(stage_stamp) --files $(TILE_FILES) $(TILE_SDC) $(PROJECT_DIR)/tools/synth.tcl
 
 $(TILE_STAMPS)/outline.sha: FORCE
-	@$(stage_stamp) --vars "TILE_HEIGHT TILE_UTILIZATION TILE_MARGIN IO_PLACER_H" \
+	@$(stage_stamp) --vars "TILE_WIDTH TILE_HEIGHT TILE_MARGIN IO_PLACER_H" \
 	  --files $(PROJECT_DIR)/scripts/tile_outline.py $(PROJECT_DIR)/scripts/tracks.py
 
 $(TILE_STAMPS)/place.sha: FORCE
@@ -88,7 +88,7 @@ synth-tile: $(TILE)/synth/car_tile.v
 
 $(TILE)/outline.mk: $(TILE)/synth/car_tile.v $(TILE_STAMPS)/outline.sha
 	python3 $(PROJECT_DIR)/scripts/tile_outline.py $< \
-	  --height $(call config_value,TILE_HEIGHT) --utilization $(call config_value,TILE_UTILIZATION) \
+	  --width $(call config_value,TILE_WIDTH) --height $(call config_value,TILE_HEIGHT) \
 	  --margin $(call config_value,TILE_MARGIN) --pin-layers "$(call config_value,IO_PLACER_H)" > $@
 	cat $@
 

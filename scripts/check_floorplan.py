@@ -16,6 +16,10 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7")
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF|DHL|DLL)")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
+# Release 1.2's tile outline in um. The top's die, central column and channels
+# are built around it, so it does not change.
+FROZEN_OUTLINE = (106.056, 147.96)
+
 
 def read_config(path):
     settings = {}
@@ -66,16 +70,20 @@ def check_outline(report, design, settings, figures, synth_area):
     target = float(settings["TILE_UTILIZATION"])
     utilization = 100.0 * synth_area / core_area
     report.item("utilization", target - 1.0 < utilization <= target,
-                f"synthesized cells and SRAMs fill {utilization:.2f}% of the core, target {target:.0f}% "
-                "rounded up to whole rows")
+                f"synthesized cells and SRAMs ({synth_area:.1f} um2) fill {utilization:.2f}% of the core, "
+                f"more than {target - 1.0:.0f}% and at most {target:.0f}% allowed")
     placed = float(figures["placed_utilization_pct"][0])
     report.item("placed utilization", placed <= 75.0, f"{placed:.1f}% of the core after placement, at most 75%")
     height = float(settings["TILE_HEIGHT"])
     margin = float(settings["TILE_MARGIN"])
     inset = [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
-    report.item("outline", abs((die[3] - die[1]) - height) < 0.001 and all(abs(a - b) < 0.001 for a, b in zip(core, inset)),
-                f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, height {height:.3f} for the top's tracks, "
-                f"core {margin} um inside it")
+    width = float(settings["TILE_WIDTH"])
+    size = (die[2] - die[0], die[3] - die[1])
+    frozen = all(abs(a - b) < 0.001 for a, b in zip(size, FROZEN_OUTLINE))
+    configured = abs(size[0] - width) < 0.001 and abs(size[1] - height) < 0.001
+    report.item("outline", frozen and configured and all(abs(a - b) < 0.001 for a, b in zip(core, inset)),
+                f"die {size[0]:.3f} x {size[1]:.3f} um, configured {width:.3f} x {height:.3f}, frozen "
+                f"{FROZEN_OUTLINE[0]:.3f} x {FROZEN_OUTLINE[1]:.3f}, core {margin} um inside it")
     return core
 
 

@@ -1,15 +1,14 @@
 #!/usr/bin/env python3
-"""The tile outline: a fixed height, and the width that the utilization gives.
+"""The tile outline from its width and height, with the core a margin inside it.
 
-The height is chosen so that mirrored copies keep their pins on the top's
-tracks. The synthesized cells and SRAMs, at their LEF sizes, fill the given
-share of the core, and the core's width is rounded up to whole sites. The core
-sits a margin inside the outline, so that the followpin rails end short of the
-edge and make no pins there.
+The height must keep the east-edge pins on the top's tracks in mirrored
+copies, and the width must be a whole number of sites. The core sits a margin
+inside the outline, so that the followpin rails end short of the edge and make
+no pins there. The utilization of the synthesized cells and SRAMs, at their
+LEF sizes, is printed for the record; the floorplan check judges it.
 """
 
 import argparse
-import math
 import sys
 
 from lef_sizes import cell_sizes, netlist_area
@@ -24,14 +23,17 @@ CHANNEL = 10.0
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="synthesized Verilog netlist")
+    parser.add_argument("--width", type=float, required=True, help="outline width in um")
     parser.add_argument("--height", type=float, required=True, help="outline height in um")
-    parser.add_argument("--utilization", type=float, required=True, help="percent of the core")
     parser.add_argument("--margin", type=float, required=True, help="core to outline on every side, in um")
     parser.add_argument("--pin-layers", required=True, help="layers of the east-edge pins")
     args = parser.parse_args()
 
+    width = round(args.width * NM)
     height = round(args.height * NM)
     margin = round(args.margin * NM)
+    if width % SITE_WIDTH:
+        sys.exit(f"tile_outline: a width of {args.width} um is not a whole number of sites")
     if (height - 2 * margin) % ROW_HEIGHT:
         sys.exit(f"tile_outline: a height of {args.height} um leaves no whole number of rows")
 
@@ -51,9 +53,7 @@ def main():
 
     area = netlist_area(instances(args.netlist), cell_sizes())
     core_height = (height - 2 * margin) / NM
-    core_width = area / (args.utilization / 100.0) / core_height
-    sites = math.ceil(round((core_width + 2 * args.margin) * NM / SITE_WIDTH, 6))
-    width = sites * SITE_WIDTH / NM
+    width = width / NM
     core_width = width - 2 * args.margin
     column = 2 * args.height + CHANNEL - 2 * width
     print(f"# {area:.1f} um2 of cells and SRAMs in a core of {core_width:.3f} x {core_height:.3f} um, "
