@@ -54,7 +54,7 @@ stage_stamp  = python3 $(PROJECT_DIR)/scripts/stage_stamp.py $@ --config $(TILE_
 
 # Settings of the clock tree stage. Every other setting counts for placement,
 # and the stages after the tree take the platform's defaults.
-TILE_CTS_VARS := CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+TILE_CTS_VARS := CTS_ARGS SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 
 .PHONY: FORCE
 FORCE:
@@ -71,7 +71,8 @@ $(TILE_STAMPS)/place.sha: FORCE
 	  --files $(TILE_PLACE_FILES)
 
 $(TILE_STAMPS)/cts.sha: FORCE
-	@$(stage_stamp) --vars "$(TILE_CTS_VARS)" --files $(PROJECT_DIR)/flow/car_tile/post_cts.tcl
+	@$(stage_stamp) --vars "$(TILE_CTS_VARS)" --files $(PROJECT_DIR)/flow/car_tile/post_cts.tcl \
+	  $(PROJECT_DIR)/flow/scripts/macro_clock_gates.tcl
 
 $(TILE)/rtl.f: $(TILE_STAMPS)/synth.sha
 	mkdir -p $(TILE)

@@ -86,6 +86,7 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS_DIR)/repair_placed.tcl
 export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_R} -root_buf BUFx12f_ASAP7_75t_R \
                   -max_skew 25 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS_DIR)/macro_clock_gates.tcl
 export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 10

@@ -32,6 +32,8 @@ proc ungated_source {net} {
 # some fifty registers: on the register leaf itself (releases 1.0 to 1.2 up to run
 # S6) it took that leaf's clock-pin slew to 60.6 ps at the typical corner even
 # behind a BUFx16f, over sign-off's 60 ps.
+# From release 1.4 the bank's clock gate takes the driver, and the gate drives
+# the bank pin.
 set leaves {}
 set seen {}
 foreach inst [$block getInsts] {
@@ -55,6 +57,8 @@ foreach name $::macro_clock_pins {
     continue
   }
   set pin [$inst findITerm clk]
+  set gate [clock_gate_of $pin]
+  if {$gate ne ""} { set pin [$gate findITerm CLK] }
   lassign [$pin getAvgXY] found x y
   set best ""
   set best_distance 0

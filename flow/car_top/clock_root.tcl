@@ -8,7 +8,11 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set centre [list [expr {([$die xMin] + [$die dx] / 2.0) / $dbu}] [expr {([$die yMin] + [$die dy] / 2.0) / $dbu}]]
 
+source [file join [file dirname [info script]] clock_util.tcl]
+source [file join [file dirname [info script]] .. scripts macro_clock_gates.tcl]
+
 # Macro clock pins off the net
+# A bank behind its clock gate leaves the tree at the gate's clock pin.
 set ::macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -16,6 +20,8 @@ foreach inst [$block getInsts] {
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
     utl::error FLW 120 "macro [$inst getName] has no connected clk pin"
   }
+  set gate [clock_gate_of $pin]
+  if {$gate ne ""} { set pin [$gate findITerm CLK] }
   $pin disconnect
   lappend ::macro_clock_pins [$inst getName]
 }

@@ -27,3 +27,15 @@ proc tile_insertion {file} {
   }
   return $insertion
 }
+
+# Clock gate that drives a clock pin's net, else ""
+proc clock_gate_of {pin} {
+  set net [$pin getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}

@@ -27,7 +27,8 @@ TOP_INPUTS   := $(TOP_CONFIG) $(TOP_PLACE_SCRIPTS) $(TOP_FLOW_SDC) $(TILE_LEF) $
                 $(PROJECT_DIR)/flow/scripts/scan_swap.tcl $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl \
                 $(PROJECT_DIR)/flow/scripts/spare_cells.tcl
 TOP_ROUTE_INPUTS := $(TILE_FAST_LIB) $(TILE_INSERTION) \
-                $(addprefix $(PROJECT_DIR)/flow/car_top/,clock_root.tcl clock_macros.tcl clock_trim.tcl clock_util.tcl layer_rc.tcl)
+                $(addprefix $(PROJECT_DIR)/flow/car_top/,clock_root.tcl clock_macros.tcl clock_trim.tcl clock_util.tcl layer_rc.tcl) \
+                $(PROJECT_DIR)/flow/scripts/macro_clock_gates.tcl
 
 # The tile's own sources stay out: each tile is an instance of its abstract.
 TOP_FILES    ?= $(filter-out rtl/car_tile%,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
