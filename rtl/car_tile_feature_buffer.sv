@@ -91,9 +91,13 @@ module car_tile_feature_buffer
       .gated_clk(gather_clk)
     );
 
+    logic [6:0] value [4];
+
     always_ff @(posedge gather_clk) begin
-      gather[lane] <= feature;
+      value <= feature;
     end
+
+    assign gather[lane] = value;
   end
 
   always_comb begin
@@ -192,9 +196,13 @@ module car_tile_feature_buffer
       .gated_clk(capture_clk)
     );
 
+    logic [127:0] value;
+
     always_ff @(posedge capture_clk) begin
-      stored_word[memory] <= read_data[memory];
+      value <= read_data[memory];
     end
+
+    assign stored_word[memory] = value;
   end
 
 endmodule

@@ -96,18 +96,26 @@ module car_tile_luma_buffer
   // Center pixel for layer 3. The history holds the top row of the columns
   // that have left the window, and the carry registers keep the pixel of a
   // launched step until its layer-3 result comes out.
+  logic [PIXEL_BITS-1:0] launched_center;
+
   always_ff @(posedge launch_clk) begin
     history[0] <= {!window[0][PIXEL_BITS-1], window[0][PIXEL_BITS-2:0]};
     for (int index = 1; index < CENTER_DELAY; index++)
       history[index] <= history[index-1];
-    carry[0] <= history[CENTER_DELAY-1];
+    launched_center <= history[CENTER_DELAY-1];
   end
 
-  always_ff @(posedge clk) begin
-    for (int stage = 1; stage < CARRY_STAGES; stage++) begin
+  assign carry[0] = launched_center;
+
+  for (genvar stage = 1; stage < CARRY_STAGES; stage++) begin : g_carry
+    logic [PIXEL_BITS-1:0] value;
+
+    always_ff @(posedge clk) begin
       if (phase[stage*K-1])
-        carry[stage] <= carry[stage-1];
+        value <= carry[stage-1];
     end
+
+    assign carry[stage] = value;
   end
 
   assign center_pixel = carry[CARRY_STAGES-1];
@@ -123,9 +131,13 @@ module car_tile_luma_buffer
       .gated_clk(gather_clk)
     );
 
+    logic [PIXEL_BITS-1:0] value;
+
     always_ff @(posedge gather_clk) begin
-      gather[lane] <= input_pixel;
+      value <= input_pixel;
     end
+
+    assign gather[lane] = value;
   end
 
   // memory access schedule
@@ -182,9 +194,13 @@ module car_tile_luma_buffer
       .gated_clk(capture_clk)
     );
 
+    logic [63:0] value;
+
     always_ff @(posedge capture_clk) begin
-      stored_word[memory] <= read_data[memory];
+      value <= read_data[memory];
     end
+
+    assign stored_word[memory] = value;
   end
 
 endmodule
