@@ -1,18 +1,18 @@
 name,figure,value
 car_tile,bench_columns,31
 car_tile,bench_pixels_per_cycle,0.6615
-car_tile,cell_area_um2,5266.4
+car_tile,cell_area_um2,5176.06
 car_tile,core_area_um2,10575.6
 car_tile,die_area_um2,15692
 car_tile,excepted_endpoints,0
 car_tile,exceptions,4
-car_tile,hold_slack_ns,0.010219
+car_tile,hold_slack_ns,0.012146
 car_tile,period_ns,0.909
-car_tile,power_mw,32.821
-car_tile,setup_slack_ns,0.034082
-car_tile,synth_cells,27977
-car_tile,timed_endpoints,27288
-car_tile,wire_length_um,189784
+car_tile,power_mw,19.8164
+car_tile,setup_slack_ns,0.028728
+car_tile,synth_cells,27362
+car_tile,timed_endpoints,27328
+car_tile,wire_length_um,187304
 car_top,bench_columns,31
 car_top,bench_pixels_per_cycle,0.6615
 car_top,cell_area_um2,6466.01
@@ -31,17 +31,17 @@ car_top,timed_endpoints,40316
 car_top,wire_length_um,455762
 car_top_eco,bench_columns,31
 car_top_eco,bench_pixels_per_cycle,0.6615
-car_top_eco,cell_area_um2,6381.42
+car_top_eco,cell_area_um2,6533.59
 car_top_eco,core_area_um2,93580.9
 car_top_eco,die_area_um2,93580.9
 car_top_eco,excepted_endpoints,8
 car_top_eco,exceptions,8
-car_top_eco,hold_slack_ns,0.010146
+car_top_eco,hold_slack_ns,0.006397
 car_top_eco,max_delays_ns,0.909
 car_top_eco,period_ns,0.909
-car_top_eco,power_mw,191.479
-car_top_eco,setup_slack_ns,0.029226
-car_top_eco,synth_cells,32103
+car_top_eco,power_mw,116.19
+car_top_eco,setup_slack_ns,0.041653
+car_top_eco,synth_cells,32184
 car_top_eco,throughput_ratio,0.981581
-car_top_eco,timed_endpoints,40350
-car_top_eco,wire_length_um,451622
+car_top_eco,timed_endpoints,40366
+car_top_eco,wire_length_um,457583
