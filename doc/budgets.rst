@@ -91,7 +91,8 @@ The top balances against the tile's insertion delay, which the tile flow
 writes to ``build/car_tile/views/insertion.txt`` with its views. It is the
 mean clock arrival at the tile's registers, measured from an ideal edge at the
 tile's clock pin, the same way the timing views count it. The routed tiles
-of releases 1.2 (runs S6 and S7) and 1.3 (run A6) give these values:
+of releases 1.2 (runs S6 and S7), 1.3 (run A6) and 1.4 (run L5) give these
+values:
 
 .. list-table::
    :header-rows: 1
@@ -99,15 +100,22 @@ of releases 1.2 (runs S6 and S7) and 1.3 (run A6) give these values:
    * - Corner
      - Release 1.2
      - Release 1.3
+     - Release 1.4
    * - SS
      - 228.3 ps
      - 199.9 ps
+     - 243.6 ps
    * - TT
      - 162.8 ps
      - 142.1 ps
+     - 174.2 ps
    * - FF
      - 125.5 ps
      - 109.5 ps
+     - 134.4 ps
+
+Release 1.4's tree is deeper, because the tree builder balances the new
+gated register groups against the free clock (run record L1 to L5).
 
 Note that a real driver at the pin makes the edge slower. With the
 ``BUFx4`` of the budgets in front of the pin, the same registers see the clock
@@ -152,10 +160,13 @@ margin on each side. Rows and the M4 condition together give
 of 2.16 um then has all its pins on track. The plan's rule of a multiple of
 8.64 um puts the mirrored copies half a pitch off on both layers.
 
-The width follows from 56% utilization of the synthesized cells with their
-scan twins and the SRAMs (8,479.5 um2), rounded up to whole sites. The top's
-central column is two tile heights plus the plain channel minus two tile
-widths, here with the channel at its 10 um maximum.
+Release 1.2 took the width from 56% utilization of the synthesized cells
+with their scan twins and the SRAMs (8,479.5 um2), rounded up to whole
+sites. The top's central column is two tile heights plus the plain channel
+minus two tile widths, here with the channel at its 10 um maximum. That
+outline is now fixed in the tile's flow configuration, and the floorplan
+check holds the synthesized area to more than 55% and at most 56% of its
+core.
 
 .. list-table::
    :header-rows: 1
@@ -181,5 +192,6 @@ widths, here with the channel at its 10 um maximum.
      - 55.98%
      - 115.6 um
 
-``scripts/tile_outline.py`` refuses a height that breaks the M4 condition, and
-``scripts/pin_tracks.py`` checks the placed pins in all four orientations.
+``scripts/tile_outline.py`` refuses a height that breaks the M4 condition or
+a width of part of a site, and ``scripts/pin_tracks.py`` checks the placed
+pins in all four orientations.

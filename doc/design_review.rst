@@ -8,8 +8,9 @@ below is a fault shown with such a case, together with the fix that the
 specification now carries and the test or run that covers it. Rows R1 to R11
 come from the review of the first plan, R12 to R17 from the review of the
 revised one, R18 from the review of release 1.0, R19 to R23 from the
-review of the release 1.2 plan (a smaller die), and G1 to G5 from the review
-of the release 1.3 plan (the 1.1 GHz grade). A fault is *high* when a
+review of the release 1.2 plan (a smaller die), G1 to G5 from the review
+of the release 1.3 plan (the 1.1 GHz grade), and H1 to H4 from the review of
+the release 1.4 plan (power and area at 1.1 GHz). A fault is *high* when a
 legal case breaks the function or a target, and *medium* when it costs a
 check, an estimate or area without a functional fault.
 
@@ -339,3 +340,48 @@ Assertions in the RTL and the testbench are active in every run.
        side inputs and the SRAM pins, read by the flow's own repair before
        and after routing, so no stage edits the routed database by hand.
      - runs A2 to A4, and S8 rebuilding both levels from the commit
+   * - H1
+     - With the utilization target back at 56%, the outline script would
+       derive the tile width from 1.3's synthesized area (8,557.9 um2) and
+       give 107.028 um and 15,836 um2, over the 15,700 um2 limit (run R13).
+       Only 8,478.5 to 8,482.9 um2 of area would give back 1.2's width,
+       and any smaller area would make the tile narrower and the column
+       wider with no check noticing.
+     - high
+     - The tile's configuration sets release 1.2's outline itself. The
+       floorplan check holds the synthesized cells and SRAMs to more than
+       55% and at most 56% of the 15,148.0 um2 core (8,331.4 to
+       8,482.9 um2) and fails on any other outline.
+     - ``tests/bad/floorplan_area_band`` (56.02%) and
+       ``tests/bad/floorplan_outline_1_3`` (107.028 um) fail it; the
+       floorplan step of the release run; synthesis area of each change
+       (runs L1 to L3)
+   * - H2
+     - Re-deriving the outline cannot take added area: under the tile's
+       15,700 um2 limit the widest legal outline at heights n = 64 to 73
+       holds at most 5.4 um2 more, and every height but n = 68 changes the
+       die (n = 69 gives about 96,200 um2).
+     - high
+     - The outline does not change in release 1.4, and an RTL change is
+       kept only if its synthesis stays in the band.
+     - the floorplan check; the release run's die figure
+   * - H3
+     - The power rise of release 1.3 is the clock alone (logic x1.099
+       against 1000/909 = 1.100), so a breakdown finds nothing to undo.
+       The target is a new 9% cut in logic energy a cycle, the top's own
+       logic included.
+     - medium
+     - The target stated as at most 178.9 mW at the top and 30.6 mW in a
+       tile at 909 ps. Release 1.2's groups are scaled to 909 ps before
+       they are compared, and the plan splits the cut over its fixes before
+       any RTL change.
+     - run H0 (breakdown); the plan's section on power and area; the power
+       item of the release run
+   * - H4
+     - A gate between the MAC operand registers and the multiplier would sit
+       on the tile's worst path (+34.1 ps at SS into ``product``): an AND2
+       costs 28.6 to 48.1 ps at SS, and 558 of them are 48.8 um2.
+     - medium
+     - No gate in front of the multipliers. The MAC columns are busy in
+       about 98% of their cycles, so their registers keep the free clock.
+     - tile setup in the release run (MAC class); synthesis area

@@ -327,8 +327,8 @@ so that a fault found after the base layers are made can be fixed in metal
 and via layers. The plan gives the mix and the reasons for it. Each group
 holds 35 cells and the tie-low cells that hold their inputs (four a group,
 seven in the top's register group). Positions are the groups' centres, in
-um from the level's south-west corner (run A6, whose layouts release run S10
-rebuilt, ``scripts/spare_map.py`` on the routed DEFs). Every group holds the same mix of RVT cells: INVx2 3,
+um from the level's south-west corner (run L5 of release 1.4,
+``scripts/spare_map.py`` on the routed DEFs). Every group holds the same mix of RVT cells: INVx2 3,
 BUFx4 2, NAND2x1 3, NOR2x1 3, AND2x2 2, OR2x2 2, AND3x1 2, AND4x1 2, NOR3x1
 1, AOI21x1 2, OAI21x1 2, AO21x1 4, AO22x1 2, XOR2x1 1, SDFHx1 2, TIEHIx1 1
 and TIELOx1 1, with 4 more TIELOx1 on the inputs (7 in ``regs0``, which also
@@ -337,28 +337,28 @@ holds 32 OA21x2).
 ================  =====  =============  ====================================================
 Group             Cells  Centre (x, y)  Beside
 ================  =====  =============  ====================================================
-tile mac0         39     35.3, 14.7     MAC array, south-west part
-tile mac1         39     30.1, 38.0     MAC array, west part
-tile mac2         39     72.3, 72.5     MAC array, north-east part
-tile feature0     39     23.6, 55.2     feature line buffer, west SRAM read path
-tile feature1     39     54.3, 69.7     feature line buffer, east SRAM read path
-tile luma0        39     85.5, 94.3     luma line buffer read path
-tile map0         39     94.4, 11.9     map port
-tile requant0     39     82.1, 22.7     output requantizer
-top regs0         74     175.0, 263.2   register block, with 32 OA21 for the local read data
-top generator0    39     132.4, 276.9   map generator
-top generator1    39     131.9, 296.0   map generator
-top crossbar0     39     146.7, 144.7   crossbar
-top crossbar1     39     151.5, 182.4   crossbar
-top distributor0  39     151.9, 12.1    stripe distributor
-top distributor1  39     129.6, 85.2    stripe distributor
-top merger0       39     179.1, 132.7   output merger
+tile mac0         39     36.6, 13.7     MAC array, south-west part
+tile mac1         39     30.8, 40.0     MAC array, west part
+tile mac2         39     69.3, 73.1     MAC array, north-east part
+tile feature0     39     25.8, 56.8     feature line buffer, west SRAM read path
+tile feature1     39     55.7, 76.4     feature line buffer, east SRAM read path
+tile luma0        39     85.2, 94.6     luma line buffer read path
+tile map0         39     95.1, 11.7     map port
+tile requant0     39     86.1, 26.0     output requantizer
+top regs0         74     129.9, 263.6   register block, with 32 OA21 for the local read data
+top generator0    39     176.4, 274.3   map generator
+top generator1    39     178.0, 295.4   map generator
+top crossbar0     39     152.2, 141.6   crossbar
+top crossbar1     39     160.6, 182.3   crossbar
+top distributor0  39     151.0, 12.1    stripe distributor
+top distributor1  39     128.8, 116.4   stripe distributor
+top merger0       39     176.7, 91.1    output merger
 ================  =====  =============  ====================================================
 
 The tile has 312 spare cells (32.3 um2) and the top 347 (35.7 um2). The
-tile's routed utilization is 62.6% with the spares and 62.4% without them,
-against the 56.5% of its synthesized cells. The top's die is 85.9% covered
-with or without them, tiles and banks included (79.2% on release 1.1's
+tile's routed utilization is 62.5% with the spares and 62.3% without them,
+against the 55.7% of its synthesized cells. The top's die is 86.1% covered
+with them and 86.0% without them, tiles and banks included (79.2% on release 1.1's
 larger die).
 
 Spare cells are named ``spare_GROUP_CELL_N``, their tie cells

@@ -821,9 +821,9 @@ flat timing run checks them across both levels.
 RTL freeze
 ==========
 
-The RTL of release 1.4 is frozen at the commit that adds the clock gates of
-the section *Power and area of release 1.4*. The ECO's patches in ``eco/``
-apply to it unchanged but for the ``REVISION`` value, 0x01040104.
+The RTL of release 1.4 is frozen at commit ``384bc1f``, which holds the clock
+gates of the section *Power and area of release 1.4*. The ECO's patches in
+``eco/`` apply to it unchanged but for the ``REVISION`` value, 0x01040104.
 
 The RTL of release 1.3 was frozen at commit ``08b1bc3``, which adds the side
 input register and the generator's decode on arrival (runs B1 and A1). At

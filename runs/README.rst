@@ -447,6 +447,87 @@ the tiles out. Each record gives the paths, the cause and the fix.
      - 0
      - 6,381
      - `s8_s10_release_1_3.rst`_
+   * - H0
+     - both
+     - power and area breakdown of release 1.3 (R14, R15) and of release 1.2 rebuilt at ``40403a3`` (power check only)
+     - not read
+     - not read
+     - not read
+     - not read
+     - tile synthesis 8,557.9 (cells and SRAMs)
+     - `h0_power_breakdown.rst`_
+   * - L1
+     - car_tile
+     - release 1.4's RTL freeze (SRAM and line-buffer clock gates), routed
+     - +21.3
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 8,433.5 at synthesis, 55.67% of the core
+     - `l1_l6_power_recovery.rst`_
+   * - L2
+     - car_tile
+     - SRAM clock gates made ICGx4 ahead of the tree, routed
+     - +14.9
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 9,452.5 routed
+     - `l1_l6_power_recovery.rst`_
+   * - L3
+     - both
+     - gates also moved toward their pins; top, ECO, flat timing and ``--only power`` at both levels
+     - tile +19.7, top +31.0, flat +15.4
+     - tile +11.2, top +7.4, flat +11.0 (FF)
+     - 0
+     - 0
+     - tile 9,464.2, top 6,543.2 routed
+     - `l1_l6_power_recovery.rst`_
+   * - L4
+     - car_tile
+     - tree stage alone on L3's placement with three other sets of arguments
+     - not read
+     - not read
+     - not read
+     - not run
+     - 303 to 496 clock buffers
+     - `l1_l6_power_recovery.rst`_
+   * - L5
+     - both
+     - clean rebuild of ``f9244f1`` at 6 threads to the ECO, flat timing, map stages and SRAM sensitivity; equal to L3
+     - tile +19.7, top +31.0, flat +15.4
+     - tile +11.2, top +7.4, flat +11.0 (FF)
+     - 0
+     - 0
+     - tile 9,464.2, top 6,543.2 routed
+     - `l1_l6_power_recovery.rst`_
+   * - R16
+     - car_tile
+     - ``signoff run --record`` on L5, SIGNOFF FAIL: the rtl check could not read the gated arrays (``$mem_v2``)
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - `l1_l6_power_recovery.rst`_
+   * - L6
+     - both
+     - clean rebuild of the final freeze ``384bc1f`` at 6 threads to the ECO, flat timing, map stages and SRAM sensitivity
+     - tile +22.9, top +36.5, flat +19.1
+     - tile +12.7, top +7.5, flat +11.4 (FF)
+     - 0
+     - 0
+     - tile 9,389.5, top 6,533.6 routed
+     - `l1_l6_power_recovery.rst`_
+   * - R17
+     - car_tile
+     - ``signoff run --record`` on L6, SIGNOFF PASS (28 checks), 19.8 mW
+     - +28.7
+     - +12.1 (FF)
+     - 0
+     - 0
+     - 5,176
+     - `l1_l6_power_recovery.rst`_
 
 .. _t1_tile_place.rst: t1_tile_place.rst
 .. _p1_top_place.rst: p1_top_place.rst
@@ -466,6 +547,8 @@ the tiles out. Each record gives the paths, the cause and the fix.
 .. _b1_budget_909.rst: b1_budget_909.rst
 .. _a1_a5_closure.rst: a1_a5_closure.rst
 .. _s8_s10_release_1_3.rst: s8_s10_release_1_3.rst
+.. _h0_power_breakdown.rst: h0_power_breakdown.rst
+.. _l1_l6_power_recovery.rst: l1_l6_power_recovery.rst
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run at each
 level, which the sign-off command's ``record`` check compares against.
