@@ -50,11 +50,15 @@ Pin          Functional      Scan shift    Source
 ===========  ==============  ============  ===================================
 
 The block times every path between ``clk`` and ``axi_clk`` as synchronous,
-so the two must reach its pins in phase. The paths between them keep 64.0 ps
-of hold slack at the fast corner (``clk`` to ``axi_clk``, 101.1 ps the other
-way) and over 190 ps of setup slack at the slow corner in run A6's flat
-timing, so the SoC's tree must deliver each rising edge of ``axi_clk``
-within 40 ps of the matching edge of ``clk``. The flow repairs these paths
+so the two must reach its pins in phase. The paths between them keep
+109.2 ps of hold slack at the fast corner (``clk`` to ``axi_clk``, 76.5 ps
+the other way) and 43.8 ps of setup slack at the slow corner in run L6's
+flat timing (``clk`` to ``axi_clk``, 462.3 ps the other way), so the SoC's
+tree must deliver each rising edge of ``axi_clk`` within 40 ps of the
+matching edge of ``clk``. The tightest setup path runs from
+``u_regs.core_done`` into ``u_axi.axi_rdata[0]`` behind nine hold buffers,
+which give it the 40 ps of hold margin, so it has little setup left for a
+larger skew. The flow repairs these paths
 for that skew. Both clocks must run whenever a reset is asserted or
 released, because every reset inside the block acts on a clock edge.
 
@@ -327,7 +331,7 @@ so that a fault found after the base layers are made can be fixed in metal
 and via layers. The plan gives the mix and the reasons for it. Each group
 holds 35 cells and the tie-low cells that hold their inputs (four a group,
 seven in the top's register group). Positions are the groups' centres, in
-um from the level's south-west corner (run L5 of release 1.4,
+um from the level's south-west corner (run L6 of release 1.4,
 ``scripts/spare_map.py`` on the routed DEFs). Every group holds the same mix of RVT cells: INVx2 3,
 BUFx4 2, NAND2x1 3, NOR2x1 3, AND2x2 2, OR2x2 2, AND3x1 2, AND4x1 2, NOR3x1
 1, AOI21x1 2, OAI21x1 2, AO21x1 4, AO22x1 2, XOR2x1 1, SDFHx1 2, TIEHIx1 1
@@ -337,26 +341,26 @@ holds 32 OA21x2).
 ================  =====  =============  ====================================================
 Group             Cells  Centre (x, y)  Beside
 ================  =====  =============  ====================================================
-tile mac0         39     36.6, 13.7     MAC array, south-west part
-tile mac1         39     30.8, 40.0     MAC array, west part
-tile mac2         39     69.3, 73.1     MAC array, north-east part
-tile feature0     39     25.8, 56.8     feature line buffer, west SRAM read path
-tile feature1     39     55.7, 76.4     feature line buffer, east SRAM read path
-tile luma0        39     85.2, 94.6     luma line buffer read path
-tile map0         39     95.1, 11.7     map port
-tile requant0     39     86.1, 26.0     output requantizer
-top regs0         74     129.9, 263.6   register block, with 32 OA21 for the local read data
-top generator0    39     176.4, 274.3   map generator
-top generator1    39     178.0, 295.4   map generator
-top crossbar0     39     152.2, 141.6   crossbar
-top crossbar1     39     160.6, 182.3   crossbar
-top distributor0  39     151.0, 12.1    stripe distributor
-top distributor1  39     128.8, 116.4   stripe distributor
-top merger0       39     176.7, 91.1    output merger
+tile mac0         39     39.2, 13.4     MAC array, south-west part
+tile mac1         39     34.7, 36.1     MAC array, west part
+tile mac2         39     63.2, 71.5     MAC array, north-east part
+tile feature0     39     28.5, 57.0     feature line buffer, west SRAM read path
+tile feature1     39     56.1, 77.5     feature line buffer, east SRAM read path
+tile luma0        39     85.5, 94.6     luma line buffer read path
+tile map0         39     94.8, 12.2     map port
+tile requant0     39     85.2, 25.3     output requantizer
+top regs0         74     175.0, 262.8   register block, with 32 OA21 for the local read data
+top generator0    39     132.2, 272.7   map generator
+top generator1    39     130.4, 295.9   map generator
+top crossbar0     39     151.8, 130.9   crossbar
+top crossbar1     39     151.9, 182.5   crossbar
+top distributor0  39     140.4, 19.3    stripe distributor
+top distributor1  39     147.8, 157.6   stripe distributor
+top merger0       39     171.3, 30.5    output merger
 ================  =====  =============  ====================================================
 
 The tile has 312 spare cells (32.3 um2) and the top 347 (35.7 um2). The
-tile's routed utilization is 62.5% with the spares and 62.3% without them,
+tile's routed utilization is 62.0% with the spares and 61.8% without them,
 against the 55.7% of its synthesized cells. The top's die is 86.1% covered
 with them and 86.0% without them, tiles and banks included (79.2% on release 1.1's
 larger die).
@@ -401,18 +405,18 @@ about are these:
 
 * Every SRAM figure rests on the macros' typical-only view, as described
   above.
-* The top has 32,103 cells at synthesis of release 1.3's RTL against an
+* The top has 32,184 cells at synthesis of release 1.4's RTL against an
   estimate of 14,000. Its die is 305.91 um from release 1.2 on (318.87 um
   in 1.0 and 1.1).
 * From release 1.3 the core clock is 909 ps and ``axi_clk`` 1.818 ns. The
   port budgets are unchanged in picoseconds, and the stand-alone SDCs of the
   hand-off carry the new periods.
-* The hold margin at the fast corner is +10.1 ps at the top, on the AXI
-  input ``axi_wdata[7]``, and +9.7 ps in flat timing, against 8 ps of hold
-  uncertainty already counted. The SRAM inputs keep +19.2 ps in flat timing
-  (runs R15 and A6).
-* The top's setup margin is +29.2 ps at SS (flat timing +10.9 ps), on the
-  path from ``side_valid`` into the side input register's ``ready`` flop at
-  the north pins. The side input pins leave a narrow window between hold
+* The hold margin at the fast corner is +6.4 ps at the top, from
+  ``side_valid`` into the side input register's ``hold_valid`` flop, and
+  +11.4 ps in flat timing, against 8 ps of hold uncertainty already counted.
+  The SRAM inputs keep +29.0 ps in flat timing (runs R18 and L6).
+* The top's setup margin is +41.7 ps at SS (flat timing +19.1 ps, on the
+  ``axi_rst_n`` synchronizer), on the path from ``side_valid`` into the side
+  input register's ``ready`` flop at the north pins. The side input pins leave a narrow window between hold
   and setup, so the SoC should keep them within the 550 ps input budget and
   the 0 ps minimum (run record A1 to A5).

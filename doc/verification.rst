@@ -356,6 +356,35 @@ row with the middle one. From pass 2 on both memories hold lines of the
 picture. The proof in sign-off cannot show this, because it cuts the memories
 out, so the mutant stays a survivor that no test can kill.
 
+Release 1.4's freeze (``384bc1f``) was measured in runs R17 (tile) and R18
+(top) on the same 12 runs. The tile reached 99.8% of its lines and 99.5% of
+its branches and caught 30 of 30 mutants and 20 of 20 in control logic. One
+more was proved equivalent, and one was set aside by sign-off's rule as a
+change of a RAM's address pins alone. The top reached 99.9% and 99.8%, and
+caught 30 of 30 and 18 of 20, with the same two survivors as above.
+
+Run R16, on the first freeze of 1.4, drew another set and left three tile
+mutants alive (28 of 30, 19 of 20 in control logic). None of them was drawn
+again on the final freeze, so we applied the two that are not an SRAM
+address pin by hand to a copy of the final RTL and ran the sign-off bench on
+each. Both passed it, so they stay listed.
+
+==============================================  ============================================================
+Mutant (run R16)                                What we found
+==============================================  ============================================================
+``u_map.pixel[7]`` stuck at 0 at the input of   Only bits 4 to 0 of the pixel count select a map entry or
+``pixel + 1`` in the map fetch                  move to the next word, and the stripe is 960 pixels, 30
+                                                words of 32, so those bits follow the same sequence with or
+                                                without the fault. No port can see it. The upper bits serve
+                                                only the wrap at the stripe's end.
+``layer2_phase[11]`` stuck at 1 as the          The scaled value is then loaded in every cycle instead of
+requantizer's load of the scaled channels       once a step. The bench's outputs are unchanged, which means
+                                                that ``truncated`` and the map entry hold their values from
+                                                the load to the use. We did not prove that for every input.
+``u_luma.g_memory[0]`` address bit 4 inverted   A permutation of one macro's words for reads and writes
+at the macro                                    alike, of the kind that sign-off sets aside.
+==============================================  ============================================================
+
 One line and one branch of the top stay unreached, the else branch of
 ``car_check_arm``, which arms the assertions and needs a first reset shorter
 than four cycles. The generator's ``default`` state arm is excluded, because

@@ -528,6 +528,15 @@ the tiles out. Each record gives the paths, the cause and the fix.
      - 0
      - 5,176
      - `l1_l6_power_recovery.rst`_
+   * - R18
+     - car_top
+     - ``signoff run --record`` on L6's released top, SIGNOFF PASS (30 checks), 116.2 mW
+     - +41.7
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 6,534
+     - `l1_l6_power_recovery.rst`_
 
 .. _t1_tile_place.rst: t1_tile_place.rst
 .. _p1_top_place.rst: p1_top_place.rst
