@@ -51,9 +51,9 @@ Pin          Functional      Scan shift    Source
 
 The block times every path between ``clk`` and ``axi_clk`` as synchronous,
 so the two must reach its pins in phase. The paths between them keep
-109.2 ps of hold slack at the fast corner (``clk`` to ``axi_clk``, 76.5 ps
-the other way) and 43.8 ps of setup slack at the slow corner in run L6's
-flat timing (``clk`` to ``axi_clk``, 462.3 ps the other way), so the SoC's
+107.1 ps of hold slack at the fast corner (``clk`` to ``axi_clk``, 76.5 ps
+the other way) and 53.0 ps of setup slack at the slow corner in run S11's
+flat timing (``clk`` to ``axi_clk``, 462.8 ps the other way), so the SoC's
 tree must deliver each rising edge of ``axi_clk`` within 40 ps of the
 matching edge of ``clk``. The tightest setup path runs from
 ``u_regs.core_done`` into ``u_axi.axi_rdata[0]`` behind nine hold buffers,
@@ -413,9 +413,9 @@ about are these:
   hand-off carry the new periods.
 * The hold margin at the fast corner is +6.4 ps at the top, from
   ``side_valid`` into the side input register's ``hold_valid`` flop, and
-  +11.4 ps in flat timing, against 8 ps of hold uncertainty already counted.
-  The SRAM inputs keep +29.0 ps in flat timing (runs R18 and L6).
-* The top's setup margin is +41.7 ps at SS (flat timing +19.1 ps, on the
+  +11.1 ps in flat timing, against 8 ps of hold uncertainty already counted.
+  The SRAM inputs keep +26.5 ps in flat timing (runs R18 and S11).
+* The top's setup margin is +41.7 ps at SS (flat timing +19.5 ps, on the
   ``axi_rst_n`` synchronizer), on the path from ``side_valid`` into the side
   input register's ``ready`` flop at the north pins. The side input pins leave a narrow window between hold
   and setup, so the SoC should keep them within the 550 ps input budget and

@@ -537,6 +537,15 @@ the tiles out. Each record gives the paths, the cause and the fix.
      - 0
      - 6,534
      - `l1_l6_power_recovery.rst`_
+   * - S11
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``77b0cce``: 23 of 23 steps, SIGNOFF PASS at car_tile (29) and car_top_eco (31); layouts equal to L6
+     - tile +28.7, top +41.7, flat +19.5
+     - tile +12.1, top +6.4, flat +11.1 (FF)
+     - 0
+     - 0
+     - tile 5,176, top 6,534
+     - `s11_release_1_4.rst`_
 
 .. _t1_tile_place.rst: t1_tile_place.rst
 .. _p1_top_place.rst: p1_top_place.rst
@@ -558,6 +567,7 @@ the tiles out. Each record gives the paths, the cause and the fix.
 .. _s8_s10_release_1_3.rst: s8_s10_release_1_3.rst
 .. _h0_power_breakdown.rst: h0_power_breakdown.rst
 .. _l1_l6_power_recovery.rst: l1_l6_power_recovery.rst
+.. _s11_release_1_4.rst: s11_release_1_4.rst
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run at each
 level, which the sign-off command's ``record`` check compares against.

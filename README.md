@@ -10,60 +10,58 @@ crossbar, the stripe distributor, the output merger and the AXI4-Lite
 registers. The kit is ASAP7, timed at SS (0.63 V, 100 C) with a 1.1 GHz core
 clock (909 ps) from release 1.3 on.
 
-![routed car_top of release 1.3 with its four tiles](doc/images/car_top.png)
+![routed car_top of release 1.4 with its four tiles](doc/images/car_top.png)
 
-Release 1.3 is signed off at both levels by its release run. `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of commit `e9b18e1` with an
-empty `build/` (run S10) rebuilt both levels from the RTL to GDS at 909 ps,
-with the spare cells, the base layout and the metal ECO, and gave SIGNOFF
-PASS under the release bars at `car_tile` (29 checks) and at the released
-top `car_top_eco` (31 checks), with the lock and the record check compared.
-Its routed layouts equal those of run A6, on which runs R14 and R15 renewed
-`runs/signoff.csv` with `--record`, so the figures below are S10's. Every one of
-the project's own checks passed in S10 (23 of 23 steps, 125.7 minutes),
-the period check and the hand-off included. The RTL in
-`rtl/` is frozen at commit `08b1bc3`, and the ECO's change stands in `eco/`.
-Releases 1.0 to 1.2 remain signed off at 1.0 GHz (see below).
+Release 1.4 cuts the power of the 1.1 GHz grade and brings the tile back to
+56% utilization on release 1.2's outline. A clock gate in each SRAM wrapper
+and on the line-buffer registers that load once a step or less takes the
+released top from 191.5 mW to 116.2 mW and a tile from 32.8 mW to 19.8 mW
+(runs R17 and R18), and the tile's synthesized cells and SRAMs fill 55.67%
+of its core. Release 1.4 is signed off at both levels by its release run: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit `77b0cce` with an empty `build/` (run S11) gave SIGNOFF PASS under the release bars at `car_tile` (29 checks) and at the released top `car_top_eco` (31 checks), with the lock and the record check compared, and passed all 23 of the project's steps in 117.9 minutes. The RTL in `rtl/` is frozen at commit `384bc1f`,
+and the ECO's change stands in `eco/`. Releases 1.0 to 1.3 remain signed
+off (see below).
 
 ## Targets
 
-Figures are those of runs R14 (tile) and R15 (top) on the layouts of run A6,
-which release run S10 rebuilt and signed off with the same figures, unless
-the last column names another run. Each slack names its path's class.
+Figures are those of runs R17 (tile) and R18 (top) on the layouts of run
+L6, which release run S11 rebuilt line for line and signed off with the same figures, unless the last column names another run. Each slack
+names its path's class.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clock | 1.1 GHz at SS (909 ps, `axi_clk` 1.818 ns), both modes, SS and FF | tile +34.1 ps setup (MAC multiply into `product`), +10.2 ps hold (a scan link into the configuration registers); top +29.2 ps setup (side input into the holding register's `ready`), +10.1 ps hold (AXI input `axi_wdata[7]` into the slave's write data) | R14/R15 sign-off |
-| flat timing across both levels | same limits | setup +10.9 ps (SS, side input into the holding register's `ready`), hold +9.7 ps (FF), both modes, TNS 0; `clk`/`axi_clk` crossing hold 64.0 and 101.1 ps (FF); SRAM inputs' least hold +19.2 ps (FF) | A6, `make flat-timing` |
-| map read latency | 7 cycles without contention, every tile port to every bank | 7 cycles at all 32 pairs in simulation; 0 of 896 stage checks fail at SS and FF in flat timing at 909 ps (tightest setup +98.4 ps, stage 2, top port to bank request; least hold +24.8 ps, stage 7, response port to tile) | S9 (simulation, same RTL), A6 (timing), `make sim-map-latency` and `make map-latency-timing` |
-| SRAM paths with the SS/TT ratio | estimate, no limit | logic ratio 1.407 (SS/TT) and 0.771 (FF/TT) from the tile's clock arrival; SRAM inputs +64.7 ps setup and +32.6 ps hold, SRAM outputs +413.2 ps setup and +141.5 ps hold | A6, `make sram-sensitivity` |
-| sustained throughput | 0.93 x 4 x 31 / 184 = 0.627 pixels a cycle | 0.6615 (ratio 0.982) in the workload run; 0.6605 over a full 3840 x 2160 picture, 727 Mpixel/s at 1.1 GHz | R14/R15 sign-off, S9 `make sim-full-picture` |
+| clock | 1.1 GHz at SS (909 ps, `axi_clk` 1.818 ns), both modes, SS and FF | tile +28.7 ps setup (MAC multiply into `product`), +12.1 ps hold (a scan link between MAC product registers); top +41.7 ps setup (side input into the holding register's `ready`), +6.4 ps hold (side input into the holding register's `hold_valid`) | R17/R18 sign-off |
+| flat timing across both levels | same limits | setup +19.5 ps (SS, `axi_rst_n` into its synchronizer), hold +11.1 ps (FF, AXI input into the slave's write data), both modes, TNS 0; `clk`/`axi_clk` crossing setup +53.0 ps (SS) and hold 107.1 and 76.5 ps (FF); SRAM inputs' least hold +26.5 ps (FF) | S11, `make flat-timing` |
+| map read latency | 7 cycles without contention, every tile port to every bank | 7 cycles at all 32 pairs in simulation; 0 of 896 stage checks fail at SS and FF in flat timing (tightest setup +61.7 ps, stage 2, top port to bank request; least hold +22.0 ps, stage 6, return mux to response port) | S11, `make sim-map-latency` and `make map-latency-timing` |
+| SRAM paths with the SS/TT ratio | estimate, no limit | logic ratio 1.407 (SS/TT) and 0.770 (FF/TT) from the tile's clock arrival; SRAM inputs +21.7 ps setup and +39.9 ps hold, SRAM outputs +358.1 ps setup and +127.6 ps hold | S11, `make sram-sensitivity` |
+| power at TT, workload activity | tile at most 30.6 mW, released top at most 178.9 mW, top's own logic at most 36.5 mW (release 1.4's cut of 9% in logic energy a cycle) | tile 19.8 mW, top 116.2 mW, top's own logic 16.9 mW (its cells and the banks' model, without the 20 mW allowance); standard cells alone 10.8 mW a tile (12.5 in 1.3) and 15.8 mW at the top (15.5 in 1.3) | R17/R18 sign-off |
+| energy per output pixel | reported, no limit | 0.220 nJ (5,066 nJ over the workload's 23,040 pixels); 0.362 nJ in 1.3, 0.373 nJ in 1.2 | R18, R15, H0 |
+| sustained throughput | 0.93 x 4 x 31 / 184 = 0.627 pixels a cycle | 0.6615 (ratio 0.982) in the workload run; 0.6605 over a full 3840 x 2160 picture, 727 Mpixel/s at 1.1 GHz | R17/R18 sign-off, S11 `make sim-full-picture` |
 | MAC columns | 30 to 48, planned 32 | 31 (27,703 tile cells at 1.0 ns; 31,598 at 37, 35,103 at 46) | T1 |
-| tile cells | estimate 28,000 | 27,977 at synthesis at 909 ps, 312 spare cells added in placement | R14/R15 sign-off |
-| top cells | estimate 14,000 | 32,103 at synthesis of the ECO's RTL (over the estimate, see the plan), 347 spare cells | R14/R15 sign-off |
-| outlines | tile 15,700 um2, top 101,700 um2; die at most 94,000 um2 | tile 15,692 um2 (106.056 x 147.96 um), top 93,581 um2 (305.91 um square) | R14/R15 sign-off, `make check-top` |
-| tile utilization | 56% | 56.5% of the core at synthesis, because the 909 ps synthesis needs 15,836 um2 at 56% (see release 1.3); 62.6% routed, 62.4% without the spares | A6, `scripts/spare_map.py` |
-| SLVT share | at most 28% of cells | tile 8.8%, top 2.8% of the routed cells | A6, `make check-slvt` |
-| static IR drop | 3% a rail: tile 1.0%, top 2.0% | tile 0.29% (VDD) and 0.28% (VSS), top 1.09% (VDD) and 0.83% (VSS) | R14/R15 sign-off |
-| coverage | 90% of lines and branches | top 99.9% and 99.8%, tile 99.8% and 99.5% | R14/R15 sign-off |
-| mutants | 26 of 30, 14 of 20 in control | top 30 and 18, tile 30 and 20 | R14/R15 sign-off |
-| ECO | base layers, pins and outline unchanged | 0 changes, 0 cells added; 40 spares wired and 101 nets rerouted by the stage (116 counted by sign-off) | R15 sign-off (frozen), A6 ECO log |
-| bench time | 40 s for all twelve runs | 49.2 s (tile) and 50.8 s (top) of simulation in sign-off while other runs shared the machine, over the 40 s target | R14/R15 sign-off |
-| period | 0.909 ns and 1.818 ns everywhere | design files, both levels' hand-off SDCs and flat timing | A6, `make check-periods` |
-| sign-off | SIGNOFF PASS at both levels, with the release bars | tile PASS and top PASS with `--release` in S10 (R14/R15 with `--record`); worst clock-pin slew at TT 31.6 ps (tile) and 26.8 ps (top), limit 60 | S10, R14/R15 |
+| tile cells | estimate 28,000 | 27,362 at synthesis at 909 ps, 312 spare cells added in placement | R17 sign-off |
+| top cells | estimate 14,000 | 32,184 at synthesis of the ECO's RTL (over the estimate, see the plan), 347 spare cells | R18 sign-off |
+| outlines | tile 15,700 um2, top 101,700 um2; die at most 94,000 um2 | tile 15,692 um2 (106.056 x 147.96 um, release 1.2's), top 93,581 um2 (305.91 um square) | R17/R18 sign-off, `make check-top` |
+| tile utilization | 56%: more than 55.0% and at most 56.0% of the core at synthesis | 55.67% (8,433.5 um2 of cells and SRAMs in 15,148.0 um2); 62.0% routed, 61.8% without the spares | S11 `make check-tile`, L6 `scripts/spare_map.py` |
+| SLVT share | at most 28% of cells | tile 8.2%, top 3.0% of the routed cells | S11, `make check-slvt` |
+| static IR drop | 3% a rail: tile 1.0%, top 2.0% | tile 0.24% (VDD and VSS), top 1.13% (VDD) and 1.11% (VSS) | R17/R18 sign-off |
+| coverage | 90% of lines and branches | top 99.9% and 99.8%, tile 99.8% and 99.5% | R17/R18 sign-off |
+| mutants | 26 of 30, 14 of 20 in control | top 30 and 18, tile 30 and 20 | R17/R18 sign-off |
+| ECO | base layers, pins and outline unchanged | 0 changes, 0 cells added; 40 spares wired and 121 nets rerouted by the stage (122 counted by sign-off) | R18 sign-off (frozen), L6 ECO log |
+| bench time | 40 s for all twelve runs | 53.0 s (tile) and 48.4 s (top) of simulation in sign-off while other runs shared the machine, over the 40 s target | R17/R18 sign-off |
+| period | 0.909 ns and 1.818 ns everywhere | design files, both levels' hand-off SDCs and flat timing | S11, `make check-periods` |
+| sign-off | SIGNOFF PASS at both levels, with the release bars | tile PASS and top PASS with `--release` in S11 (R17/R18 with `--record`); worst clock-pin slew at TT 30.3 ps (tile) and 30.9 ps (top), limit 60 | S11, R17/R18 |
 
 Every slack, power and IR figure that involves an SRAM rests on the kit's
-typical-only view of the `fakeram` macros and is an estimate.
+typical-only view of the `fakeram` macros and is an estimate. That holds for
+most of release 1.4's power cut: the model charges 1.345 pJ for every clock
+edge at an SRAM pin, enabled or not, and the clock gates remove those edges
+in the 95% to 99.6% of cycles in which a macro is idle.
 
 Sign-off's DRC on ASAP7 runs the flow's KLayout deck on a sample of 10 um
 windows, weighted to dense wiring: 36 of the tile's 165 windows and 193 of
 the top's 961 in each draw. It does not judge the rules that stock blocks
-also break (11 or 12 rules at the tile, 16 at the top in release 1.3), and
-counts their markers apart. "DRC passes" in this project means exactly that:
-no marker in the judged rules of the windows drawn. In release 1.3, further
-draws with `--only drc --seed 4` and `--seed 5` on the tile of run A6 found
-nothing either; the top's further draws were not run. Release 1.2's draws
-with seeds 2 and 3 on run S7's layouts found nothing at both levels.
+also break (12 rules at the tile, 16 at the top), and counts their markers
+apart. "DRC passes" in this project means exactly that: no marker in the
+judged rules of the windows drawn. In release 1.4, further draws with `--only drc --seed 6` and `--seed 7` on the tile and `--seed 6` on the top, on run L6's layouts (equal to S11's), found nothing either. The top's draw with seed 7 was stopped unfinished at the end of the session.
 
 The two top control mutants that the sign-off bench cannot kill are
 explained in the verification plan: one changes only a tile port between
@@ -71,6 +69,85 @@ responses and is caught by the four-state check, and the other swaps the
 two luma line memories for reads and writes alike, which no port can see.
 
 Runs are listed in [runs/README.rst](runs/README.rst), each with its record.
+
+## Release 1.4
+
+Release 1.4 keeps the function, the ports, the map latency in cycles, the
+reference model, the locked testbench, the period and the die of release
+1.3. Run record H0 took release 1.3 apart, run record L1 to L6 follows the
+changes, and run record S11 gives the release run.
+
+- Sign-off's power counts each SRAM's Liberty model beside its fixed
+  allowance. In release 1.3 the models' clock pins drew 11.8 of a tile's
+  24.8 mW of logic and 23.7 of the top's 40.2 mW, while the macros are
+  enabled in 4.5% (feature), 3.4% (luma) and 0.44% (bank) of the workload's
+  cycles. Each SRAM wrapper now gates its macro's clock with the access
+  enable (`test_mode` opens it), and the flow makes that gate an `ICGx4`
+  ahead of the tree. At the top, the bank's gate takes the bank's own clock
+  driver.
+- The line-buffer windows, history, gather and read-data registers load
+  once a step or less. A clock gate on each group replaces some 900 enable
+  multiplexers, so the tile synthesizes to 8,433.5 um2 against 8,557.9 um2
+  and sits at 55.67% of release 1.2's core. The tile's outline is now set
+  in its flow configuration, and the floorplan check holds the synthesized
+  area to more than 55% and at most 56% of the core and the outline to
+  release 1.2's, seen failing on two bad inputs.
+- The multiplier operands keep the free clock. The MAC columns are busy in
+  about 98% of their cycles, and a gate in front of the multipliers would
+  sit on the tile's worst path.
+- The gated groups deepen the tile's clock tree (357 buffers against 276,
+  insertion 255.6 ps at SS against 199.9 ps), and the top delays its own
+  registers to match, so the top's clock network rose from 5.1 to 5.4 mW.
+- `REVISION` reads 0x01040104 (base layers 1.4, metal 1.4), added by the
+  same metal-only ECO.
+- Synthesis area recovery at high effort, sizing and Vt recovery after
+  routing, and fewer hold buffers were not tried: the two RTL changes met
+  both the power and the area targets.
+
+Release 1.3 against release 1.4, from runs R14, R15 and A6 (1.3) and R17,
+R18, L6 and S11 (1.4):
+
+| Figure | 1.3 | 1.4 |
+|---|---|---|
+| tile power: clock, sequential, combinational, macro (model + allowance) | 3.00, 7.06, 2.39, 20.37 (12.37 + 8) mW | 2.51, 6.04, 2.27, 8.99 (0.99 + 8) mW |
+| tile internal, switching, leakage | 20.41, 3.84, 0.56 mW | 7.86, 3.40, 0.56 mW |
+| top's own power: clock, sequential, combinational, banks' model, allowance | 5.11, 10.08, 0.30, 24.71, 20 mW | 5.37, 10.07, 0.35, 1.14, 20 mW |
+| top's own internal, switching, leakage | 35.55, 3.58, 1.06 mW | 12.36, 3.50, 1.07 mW |
+| power_mw, tile and top | 32.8, 191.5 mW | 19.8, 116.2 mW |
+| energy per output pixel | 0.362 nJ | 0.220 nJ |
+| tile cells and SRAMs at synthesis, utilization | 8,557.9 um2, 56.49% | 8,433.5 um2, 55.67% |
+| cells at synthesis, tile and top | 27,977, 32,103 | 27,362, 32,184 |
+| clock-tree buffers, tile and top (clock gates) | 276 (55), 459 (32) | 357 (75), 389 (40) |
+| hold buffers, tile and top | 1,798 (145.0 um2), 1,950 (156.3 um2) | 1,998 (165.3 um2), 2,766 (228.2 um2) |
+| SLVT, tile and top | 8.8%, 2.8% | 8.2%, 3.0% |
+| IR drop, tile VDD/VSS and top VDD/VSS | 0.29/0.28%, 1.09/0.83% | 0.24/0.24%, 1.13/1.11% |
+| wire length, tile and top | 189,784, 451,622 um | 187,304, 457,583 um |
+| tile setup / hold | +34.1 ps (MAC `product`) / +10.2 ps (scan link) | +28.7 ps (MAC `product`) / +12.1 ps (scan link) |
+| top setup / hold | +29.2 ps (side input, `ready`) / +10.1 ps (AXI input) | +41.7 ps (side input, `ready`) / +6.4 ps (side input, `hold_valid`) |
+| flat setup / hold | +10.9 ps (side input) / +9.7 ps | +19.5 ps (`axi_rst_n` synchronizer) / +11.1 ps (AXI input) |
+
+Open in 1.4:
+
+- Nearly all of the power cut rests on the typical-only SRAM view's clock
+  pin energy, so it is an estimate. The standard cells' own logic fell 13%
+  in a tile (12.5 to 10.8 mW) and rose 2% at the top (15.5 to 15.8 mW).
+- The top's hold margin at FF is +6.4 ps, on the side input's path into
+  `hold_valid`, against +10.1 ps in 1.3. The side input's window stays
+  narrow.
+- The `clk` to `axi_clk` paths keep +53.0 ps of setup at SS in flat
+  timing, behind the hold buffers that give them 40 ps of hold margin, so
+  little is left beyond the 40 ps of skew that the integration notes allow.
+- Every SRAM figure rests on the kit's typical-only view of the `fakeram`
+  macros and is an estimate, the sensitivity run included.
+- Sign-off's DRC judges a sample of windows, as said above, and the rules
+  that stock blocks break are not judged.
+- The base top's own configuration (`signoff/car_top.toml`) was not signed
+  off for release 1.4, since its layers are judged inside the released top.
+- `signoff/pending` lists that the locked cell limits (56,000 and 28,000)
+  are twice the requirements' estimates, and the bench time.
+- The top is 32,184 cells against the 14,000 estimate.
+- Two top control mutants survive in sign-off (18 of 20, bar 14), as in
+  1.0 to 1.3.
 
 ## Release 1.3
 
@@ -208,6 +285,7 @@ marks a release.
 | 1.1 | `8a7bbcf` | S4 | 318.87 um | 0x01000101 |
 | 1.2 | `40403a3` | S7 | 305.91 um | 0x01020102 |
 | 1.3 | `e9b18e1` | S10 | 305.91 um | 0x01030103 |
+| 1.4 | `77b0cce` | S11 | 305.91 um | 0x01040104 |
 
 Release 1.1 added the spare cells (312 in the tile, 347 at the top), the
 `REVISION` register by a metal-only ECO that wired 40 spares and rerouted 108
@@ -216,7 +294,9 @@ nets (run S4's ECO stage; sign-off's frozen check counted 114), the
 faster testbench with the same checks (run record S3 and S4). Commit
 `703bd89` added release 1.0's notes and changed no file that the layouts or
 sign-off read. Likewise commit `592f673` added release 1.2's notes from run S7
-after `40403a3`.
+after `40403a3`. The commits after `77b0cce` add release 1.4's notes,
+pictures and the pending list's bench-time figures, and change no file that
+the layouts read.
 
 `make handoff` builds the hand-off under `build/handoff/` after `make
 signoff`: GDS and LEF abstract of both levels (the top from the ECO layout),
@@ -244,8 +324,9 @@ scan, pin-track and SLVT checks and their bad inputs, proves the placed
 netlist equal to the RTL, and runs the early sign-off. It then takes the top
 through placement with its floorplan check and early sign-off, and runs
 the ECO's patched testbench. It ends with a line `N passed, M failed`.
-It took 32 minutes on a clean clone of `e9b18e1` with an empty HOME (6
-passed, 0 failed), at low priority while run S10 shared the machine.
+It took 27 minutes on a clean clone of `384bc1f` with an empty HOME (6
+passed, 0 failed), at low priority while run S11 and DRC draws shared the
+machine.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, with the
 base layout, the ECO and the hand-off, and runs the sign-off command at the
@@ -255,7 +336,7 @@ simulation and in flat timing, scan shift through every chain of both
 levels, flat timing, the map stages and the SRAM sensitivity in flat timing,
 the clock arrivals at the tile ports, the floorplan and SLVT checks, the
 hand-off views (`make handoff`), the period check and the equivalence proofs
-of the routed netlists. Run S7 took 61.7 minutes.
+of the routed netlists. Run S11 took 117.9 minutes.
 
 ## Tools
 
@@ -272,7 +353,7 @@ with NumPy, and pictures on OpenROAD. `patch` applies the ECO's patches.
 | Folder | What it holds |
 |---|---|
 | `doc/` | the specification (`plan.rst`), ports and registers (`interface.rst`), port budgets, review table, verification plan, integration notes, and the generated tables of the hand-off (`doc/handoff/`) |
-| `rtl/` | SystemVerilog, one module per file, as frozen for release 1.3 (`08b1bc3`) |
+| `rtl/` | SystemVerilog, one module per file, as frozen for release 1.4 (`384bc1f`) |
 | `eco/` | the ECO's RTL and testbench changes as patches |
 | `tb/` | the top-level testbench and the macro models |
 | `model/` | the reference model and test-case generator |
