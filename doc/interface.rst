@@ -382,7 +382,7 @@ Register map
    * - 0x014
      - ``REVISION``
      - RO
-     - 0x01020102
+     - 0x01040105
      - [31:24] base-layer major release, [23:16] base-layer minor release,
        [15:8] metal major release, [7:0] metal minor release (from release
        1.1; see `Revision register`_)
@@ -418,12 +418,14 @@ Release  REVISION    Layers
 1.2      0x01020102  base layers of 1.2, metal layers of 1.2
 1.3      0x01030103  base layers of 1.3, metal layers of 1.3
 1.4      0x01040104  base layers of 1.4, metal layers of 1.4
+1.5      0x01040105  base layers of 1.4, metal layers of 1.5
 =======  ==========  ==========================================
 
 Releases 1.2 (a smaller die), 1.3 (the 1.1 GHz grade) and 1.4 (clock
 gating for power and area) have new base layers, and the register is added
 to them by the same metal change as in 1.1, so both fields read the
-release. A write
+release. Release 1.5 keeps the base layers of 1.4 and adds the output clamp
+(``SHIFT.CLAMP``) to the tiles in metal and via layers alone. A write
 to ``REVISION`` is answered with OKAY and changes nothing. Each bit is driven by a tie cell, so that a later metal-only release changes
 the metal fields by rewiring alone. The read timing is that of every other
 local register.
@@ -457,7 +459,8 @@ Tile configuration words
    * - 0x39
      - ``SHIFT``
      - 0
-     - [3:0] ``S1``, [7:4] ``S2``, [11:8] ``S3``
+     - [3:0] ``S1``, [7:4] ``S2``, [11:8] ``S3``, [12] ``CLAMP`` limits
+       every output pixel to video range (from release 1.5)
    * - 0x3A
      - ``HEIGHT``
      - 2160
@@ -468,7 +471,9 @@ Tile configuration words
      - read only: [0] ``stat_error``, [27:16] output lines finished in the
        current picture
 
-Biases read back sign-extended to 32 bits. Other words read as 0. Weight
+Biases read back sign-extended to 32 bits. ``SHIFT`` reads back bits 12 to 0
+as written and 0 above. Other words read as 0. Before release 1.5,
+``SHIFT`` bit 12 is not stored and reads 0. Weight
 index ``j`` is ordered as follows:
 
 .. list-table::
@@ -486,8 +491,8 @@ index ``j`` is ordered as follows:
 ``k = 3dy + dx`` is the tap, ``dy`` and ``dx`` from 0 to 2, with ``dy`` = 0
 the row above and ``dx`` = 0 the column to the west.
 
-Weights, biases and shifts may be written at any time, also while a picture
-streams. A write is in effect in every tile by the edge that completes its
+Weights, biases, shifts and ``CLAMP`` may be written at any time, also while
+a picture streams. A write is in effect in every tile by the edge that completes its
 write response. Output line ``y`` of a stripe is filtered entirely with the new
 values when the first beat of input line ``y`` of that stripe is taken after
 that edge, and entirely with the old values when its last beat left before the
@@ -558,7 +563,14 @@ block row ``y div 8``, block column ``(960s + x) div 8``.
 Layer 3 and output::
 
     A3  = BIAS3 + sum over c of W3[c] * F2[c]
-    OUT = clamp(L[y][x+4] + (A3 >>> S3), 0, 1023)
+    P   = clamp(L[y][x+4] + (A3 >>> S3), 0, 1023)
+    OUT = clamp(P, 64, 940)    when CLAMP is 1
+    OUT = P                    when CLAMP is 0
+
+With ``CLAMP`` at 1 every output pixel lies in the video range of 10-bit
+luma, 64 to 940, as the display scaler's line store takes it: 63 is sent as
+64, 941 as 940, and 64 to 940 pass unchanged. ``CLAMP`` is 0 after a core
+reset, so outputs are those of release 1.4 until software sets it.
 
 Every operand of a product is at most 10 bits signed on one side and 8 bits
 signed on the other, which is what one multiplier column takes.
