@@ -51,6 +51,8 @@ CFG_BIAS1 = 0x30
 CFG_BIAS2 = 0x34
 CFG_BIAS3 = 0x38
 CFG_SHIFT = 0x39
+VIDEO_LOW = 64
+VIDEO_HIGH = 940
 CFG_HEIGHT = 0x3A
 WEIGHT_WORDS = 46
 
@@ -82,7 +84,7 @@ def signed(value, bits):
 
 class FilterConfig:
 
-    def __init__(self, w1, w2, w3, bias1, bias2, bias3, s1, s2, s3):
+    def __init__(self, w1, w2, w3, bias1, bias2, bias3, s1, s2, s3, clamp=0):
         self.w1 = np.array(w1, np.int64).reshape(4, 9)
         self.w2 = np.array(w2, np.int64).reshape(4, 4, 9)
         self.w3 = np.array(w3, np.int64).reshape(4)
@@ -90,6 +92,9 @@ class FilterConfig:
         self.bias2 = [int(b) for b in bias2]
         self.bias3 = int(bias3)
         self.s1, self.s2, self.s3 = int(s1), int(s2), int(s3)
+        self.clamp = int(clamp)
+        if self.clamp not in (0, 1):
+            raise ModelError(f"clamp {clamp} is not one bit")
 
         for weight in self.weight_vector():
             if not -128 <= weight <= 127:
@@ -113,7 +118,7 @@ class FilterConfig:
         bias1 = [int(b) + 512 * int(w1[c].sum()) for c, b in enumerate(definition["luma_bias1"])]
 
         return cls(w1, definition["w2"], definition["w3"], bias1, definition["bias2"],
-                   definition["bias3"], *definition["shift"])
+                   definition["bias3"], *definition["shift"], clamp=definition.get("clamp", 0))
 
     def weight_vector(self):
         return [int(w) for w in np.concatenate([self.w1.ravel(), self.w2.ravel(), self.w3])]
@@ -132,7 +137,7 @@ class FilterConfig:
         for o in range(4):
             words.append((CFG_BIAS2 + o, self.bias2[o] & 0xFFFFFF))
         words.append((CFG_BIAS3, self.bias3 & 0xFFFFFF))
-        words.append((CFG_SHIFT, self.s1 | (self.s2 << 4) | (self.s3 << 8)))
+        words.append((CFG_SHIFT, self.s1 | (self.s2 << 4) | (self.s3 << 8) | (self.clamp << 12)))
         return words
 
 
@@ -189,6 +194,10 @@ def filter_stripe(luma, entries, config, stats=None):
     correction = wrap24(total) >> config.s3
     center = luma[:, HALO:HALO + STRIPE_WIDTH]
     out = np.clip(center + correction, 0, 1023)
+
+    # Video range, from release 1.5
+    if config.clamp:
+        out = np.clip(out, VIDEO_LOW, VIDEO_HIGH)
 
     if stats is not None:
         stats.setdefault("features", []).append(features)
@@ -931,6 +940,16 @@ def selftest_cases():
         out = filter_stripe(stripe_input(picture, 1), entries, config)
         assert np.all(out == 622), out[0, :4]
 
+    def video_range():
+        # Zero weights pass the input through, so the clamp alone shapes it.
+        picture = np.tile(np.array([0, 63, 64, 65, 939, 940, 941, 1023] * (WIDTH // 8)), (6, 1))
+        entries = np.full((6, STRIPE_WIDTH), NEUTRAL_RESET, np.uint32)
+        config = FilterConfig.zero()
+        config.clamp = 1
+        out = filter_stripe(stripe_input(picture, 2), entries, config)
+        assert list(out[0, :8]) == [64, 64, 64, 65, 939, 940, 940, 940], out[0, :8]
+        assert dict(config.config_words())[CFG_SHIFT] == 1 << 12
+
     def luma_offset():
         # Luma 511 and 512 straddle the operand's sign. With weight 1 at the center and
         # S1 = 0 the feature is luma - 512 + BIAS1.
@@ -1135,7 +1154,7 @@ def selftest_cases():
         assert check_order(beats[np.r_[8:16, 0:8, 16:len(beats)]], 6) is not None
         assert check_order(beats[:-1], 6) is not None
 
-    return [zero_weights, neutral_conditioning, wrap_and_shift, hand_worked_pixel, luma_offset,
+    return [zero_weights, neutral_conditioning, wrap_and_shift, hand_worked_pixel, video_range, luma_offset,
             accumulator_wrap, edge_rows, scalar_spot_check, index_example, lookup_example, record_roundtrip,
             single_drop, drop_rules, new_picture, slot_alternation, beat_formats, stripe_order]
 
