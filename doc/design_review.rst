@@ -9,8 +9,10 @@ specification now carries and the test or run that covers it. Rows R1 to R11
 come from the review of the first plan, R12 to R17 from the review of the
 revised one, R18 from the review of release 1.0, R19 to R23 from the
 review of the release 1.2 plan (a smaller die), G1 to G5 from the review
-of the release 1.3 plan (the 1.1 GHz grade), and H1 to H4 from the review of
-the release 1.4 plan (power and area at 1.1 GHz). A fault is *high* when a
+of the release 1.3 plan (the 1.1 GHz grade), H1 to H4 from the review of
+the release 1.4 plan (power and area at 1.1 GHz), and I1 to I5 from the
+review of the release 1.5 plan (the output clamp as a metal-only change). A
+fault is *high* when a
 legal case breaks the function or a target, and *medium* when it costs a
 check, an estimate or area without a functional fault.
 
@@ -385,3 +387,55 @@ Assertions in the RTL and the testbench are active in every run.
      - No gate in front of the multipliers. The MAC columns are busy in
        about 98% of their cycles, so their registers keep the free clock.
      - tile setup in the release run (MAC class); synthesis area
+   * - I1
+     - The released top could not name an ECO tile: the tile's macro entry
+       (base GDS and views) sits in the file that both top configurations
+       include, and included files only add. The levels check would find
+       the base tile's run, whose RTL lacks the clamp that the top's
+       patched design names, and the merge, flat timing and hand-off would
+       read the base tile.
+     - high
+     - The released top names the ECO tile's views, GDS and sign-off run.
+       Not needed in the end: the clamp did not meet timing as a metal-only
+       change (run M1), so release 1.5 has new base layers and the tile of
+       both top configurations is the 1.5 tile, whose RTL holds the clamp.
+     - ``car_top_eco`` sign-off (levels item) in the release run
+   * - I2
+     - Wiring a spare flop's clock pin adds a sink to a clock net and
+       reroutes it, while the hand-off compares freshly written tile views
+       and insertion delays with the ones the frozen top was balanced to.
+     - medium
+     - The clamp register's clock from a leaf net without port registers
+       (run M1 chose ``clknet_leaf_109_clk``), views and insertion from the
+       changed tile. In the all-layer release the top is built on the 1.5
+       tile's own views.
+     - the hand-off step and flat timing of the release run
+   * - I3
+     - The plan left the new flop off the scan chains, against the rule
+       that every functional flop but the reset synchronizers is scanned,
+       and the scan simulations read the base netlist and chain list.
+     - medium
+     - The flop on the chain of its neighbours with scan enable wired (run
+       M1 placed it after ``u_config.address[3]`` on chain 1). In the
+       all-layer release the clamp bit is a synthesized flop, swapped and
+       stitched like every other.
+     - scan shift simulation of both levels in the release run; shift-mode
+       hold in sign-off
+   * - I4
+     - The tile's supply shares M2, M5 and M6 with its signal routing, so
+       a frozen-layer check can hold none of them without failing on ECO
+       wires.
+     - medium
+     - A comparison of the base and ECO DEFs' special nets, written for
+       run M1 (``scripts/same_special_nets.py`` at commit ``543791f``).
+       Not needed in the all-layer release, which has no tile ECO.
+     - run M1's record
+   * - I5
+     - The first draft named only part of the spare mix, from which the
+       clamp cannot be built, and no group sits by the configuration block.
+     - medium
+     - The full mix planned by type over the groups with their distances,
+       and the base slack of every touched path taken first, in the plan's
+       section on the output clamp.
+     - run M1 (global route: -268 ps at SS on the clamp, +0.5 ps on the
+       read-back)

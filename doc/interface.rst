@@ -382,7 +382,7 @@ Register map
    * - 0x014
      - ``REVISION``
      - RO
-     - 0x01040105
+     - 0x01050105
      - [31:24] base-layer major release, [23:16] base-layer minor release,
        [15:8] metal major release, [7:0] metal minor release (from release
        1.1; see `Revision register`_)
@@ -418,14 +418,15 @@ Release  REVISION    Layers
 1.2      0x01020102  base layers of 1.2, metal layers of 1.2
 1.3      0x01030103  base layers of 1.3, metal layers of 1.3
 1.4      0x01040104  base layers of 1.4, metal layers of 1.4
-1.5      0x01040105  base layers of 1.4, metal layers of 1.5
+1.5      0x01050105  base layers of 1.5, metal layers of 1.5
 =======  ==========  ==========================================
 
 Releases 1.2 (a smaller die), 1.3 (the 1.1 GHz grade) and 1.4 (clock
 gating for power and area) have new base layers, and the register is added
 to them by the same metal change as in 1.1, so both fields read the
-release. Release 1.5 keeps the base layers of 1.4 and adds the output clamp
-(``SHIFT.CLAMP``) to the tiles in metal and via layers alone. A write
+release. Release 1.5 adds the output clamp (``SHIFT.CLAMP``) to the tiles.
+It was planned as a metal-only change on the base layers of 1.4, which timing
+did not allow, so 1.5 has base layers of its own. A write
 to ``REVISION`` is answered with OKAY and changes nothing. Each bit is driven by a tie cell, so that a later metal-only release changes
 the metal fields by rewiring alone. The read timing is that of every other
 local register.

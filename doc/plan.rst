@@ -810,6 +810,87 @@ gates alone: 8,493.4 um2, still over the band, with a worse slack estimate
 (-41.6 ps against -28.4 ps). Sizing and Vt recovery on the routed design,
 fewer clock buffers and fewer hold buffers were not tried for release 1.4.
 
+Output clamp of release 1.5
+===========================
+
+The display scaler's line store takes luma in video range, 64 to 940, and
+the add-back can leave it near black or white. Release 1.5 limits every
+output pixel to that range when ``SHIFT.CLAMP`` (bit 12 of tile word 0x39) is
+set. The field is 0 after reset, so software that never sets it sees release
+1.4's outputs exactly.
+
+The plan was a metal-only change on release 1.4's routed tile, with the
+tile's own spare cells, as no spare had carried a change yet. It did not
+meet timing, so release 1.5 is an all-layer change. We keep the plan and its
+outcome here because the next late change will meet the same limits.
+
+Cut point and base slack
+------------------------
+
+The clamped pixel is the 10-bit bus between the adder's clamp to 0..1023 and
+the beat registers. In release 1.4's netlist each bit drives exactly four
+loads, the multiplexers of ``beat_data[30 + bit]`` and of the three
+``beat_pixels`` registers of that bit. Bits 9 to 7 are equal in P, 64 and 940
+whenever the clamp acts, so the change needs 7 cuts and moves 28 load pins.
+
+==========================================  =============  =============
+Path the change touches (sign-off, R17)     Setup, SS      Hold, FF
+==========================================  =============  =============
+pixel bus into the beat registers           +114.9 ps      +57.5 ps
+``cfg_rdata[12]`` data input                +128.4 ps      +73.1 ps
+``SHIFT`` write decode (load, hold select)  +287.2 ps      +100.0 ps
+==========================================  =============  =============
+
+Spare cells by group
+--------------------
+
+Each group holds the standard mix of 35 cells. Two groups are near the
+cells the change touches, and none is by the pixel bus itself:
+
+==============  ==============  ==========================  =============
+Group           Center (um)     Distance to                 Cells planned
+==============  ==============  ==========================  =============
+``requant0``    (85.2, 25.3)    pixel drivers 36 um,        21
+                                ``cfg_rdata[12]`` 5 um
+``map0``        (94.8, 12.2)    pixel drivers 39 um,        7
+                                ``cfg_rdata[12]`` 28 um
+==============  ==============  ==========================  =============
+
+The requantizer's group takes the clamp register (a spare ``SDFHx1``,
+cleared by the load and hold selects, which are both low in reset) with its
+``AO22`` and inverter, and 18 cells of the clamp: ``NOR3``, ``NOR2``, two
+``NAND2``, ``OR2``, two ``AND4``, four ``AO21``, ``AO22``, ``AND2``, two
+``AND3``, ``INVx2``, ``OAI21`` and the tie-high cell. The map port's group
+takes the clamp's ``AND3`` of bits 9 to 7, the write data inverter and the
+read-back (three ``NOR2``, an ``AND4`` and an ``AO21`` onto
+``cfg_rdata[12]``). The register joins the
+scan chain after its nearest chained register, and its clock comes from the
+nearest leaf net that drives no port register.
+
+Outcome
+-------
+
+The clamp must decide "above 940" from all ten bits, so its longest path is
+five spare cells after the latest pixel bit. At global route (run M1) the
+clamp paths missed setup by 215 to 268 ps at SS. The spare cells, regular-Vt
+and single drive, took 55 to 85 ps each at SS, and the bus went 36 um out to
+the group and back, against 115 ps of base slack. The read-back met setup by
+0.5 ps. Two further cut points were studied on the netlist and not routed:
+
+* the multiplexers of the output port register ``pix_out_data`` have 437 to
+  561 ps of setup slack at SS, but the clamp would be needed once a pixel of
+  the beat (four times), 17 of the 40 bits enter the multiplexers only
+  inverted, and the change would take about 110 of the tile's 280 spare
+  cells from every group, 60 to 90 um away;
+* the queue inputs take each bit of ``beat_data`` through five or six loads
+  of both polarities, so each of the 28 changed bits would need both.
+
+Release 1.5 therefore has new base layers. The clamp is in ``rtl/`` at the
+same point of the requantizer, the tile is laid out again on release 1.2's
+outline with its synthesized area in the floorplan check's band, and
+``REVISION`` reads 0x01050105. The findings of the review of this job are in
+the project's review table with the run or test that covers each.
+
 Port budgets
 ============
 
@@ -821,9 +902,14 @@ flat timing run checks them across both levels.
 RTL freeze
 ==========
 
-The RTL of release 1.4 is frozen at commit ``384bc1f``, which holds the clock
-gates of the section *Power and area of release 1.4*. The ECO's patches in
-``eco/`` apply to it unchanged but for the ``REVISION`` value, 0x01040104.
+The RTL of release 1.5 adds the output clamp of the section *Output clamp of
+release 1.5* to release 1.4's. Its synthesis gives 8,445.4 um2, 55.75% of the
+tile's core. The ECO's patches in ``eco/`` apply to it unchanged but for the
+``REVISION`` value, 0x01050105.
+
+The RTL of release 1.4 was frozen at commit ``384bc1f``, which holds the clock
+gates of the section *Power and area of release 1.4*, with ``REVISION``
+0x01040104.
 
 The RTL of release 1.3 was frozen at commit ``08b1bc3``, which adds the side
 input register and the generator's decode on arrival (runs B1 and A1). At

@@ -4,8 +4,8 @@
  
    localparam logic [HEIGHT_BITS-1:0] HEIGHT_RESET = HEIGHT_BITS'(MAX_HEIGHT);
  
-+  // base layers 1.4, metal layers 1.5
-+  localparam logic [31:0] REVISION = 32'h0104_0105;
++  // base layers 1.5, metal layers 1.5
++  localparam logic [31:0] REVISION = 32'h0105_0105;
 +
    // Request capture
    logic        toggle_sampled;

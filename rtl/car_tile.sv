@@ -100,6 +100,7 @@ module car_tile
   logic [3:0]                    shift1;
   logic [3:0]                    shift2;
   logic [3:0]                    shift3;
+  logic                          clamp;
   logic [HEIGHT_BITS-1:0]        height;
   logic                          feature_valid;
   logic [6:0]                    feature [4];
@@ -132,6 +133,7 @@ module car_tile
     .shift1(shift1),
     .shift2(shift2),
     .shift3(shift3),
+    .clamp(clamp),
     .height(height)
   );
 
@@ -278,6 +280,7 @@ module car_tile
     .shift1(shift1),
     .shift2(shift2),
     .shift3(shift3),
+    .clamp(clamp),
     .layer1_phase(layer1_phase),
     .layer2_phase(layer2_phase),
     .layer3_phase(layer3_phase),

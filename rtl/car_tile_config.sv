@@ -22,6 +22,7 @@ module car_tile_config
   output logic [3:0]               shift1,
   output logic [3:0]               shift2,
   output logic [3:0]               shift3,
+  output logic                     clamp,
   output logic [HEIGHT_BITS-1:0]   height
 );
 
@@ -32,7 +33,7 @@ module car_tile_config
   logic [31:0]              write_data;
   logic [31:0]              weight_word [WEIGHT_WORDS];
   logic [23:0]              bias_word [BIASES];
-  logic [11:0]              shift_word;
+  logic [12:0]              shift_word;
   logic [31:0]              read_word;
 
   // port registers
@@ -100,7 +101,7 @@ module car_tile_config
       height <= 12'(MAX_HEIGHT);
     end else if (write_valid) begin
       if (address == CFG_SHIFT)
-        shift_word <= write_data[11:0];
+        shift_word <= write_data[12:0];
       if (address == CFG_HEIGHT)
         height <= write_data[HEIGHT_BITS-1:0];
     end
@@ -109,6 +110,7 @@ module car_tile_config
   assign shift1 = shift_word[3:0];
   assign shift2 = shift_word[7:4];
   assign shift3 = shift_word[11:8];
+  assign clamp = shift_word[12];
 
   // read-back
   always_comb begin
@@ -122,7 +124,7 @@ module car_tile_config
         read_word = 32'(signed'(bias_word[index]));
     end
     if (address == CFG_SHIFT)
-      read_word = {20'd0, shift_word};
+      read_word = {19'd0, shift_word};
     if (address == CFG_HEIGHT)
       read_word = {20'd0, height};
     if (address == CFG_TSTATUS)

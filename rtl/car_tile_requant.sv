@@ -13,6 +13,7 @@ module car_tile_requant
   input  logic [3:0]                   shift1,
   input  logic [3:0]                   shift2,
   input  logic [3:0]                   shift3,
+  input  logic                         clamp,
 
   // sums and phase
   input  logic [PHASES-1:0]            layer1_phase,
@@ -57,6 +58,7 @@ module car_tile_requant
   logic [6:0]          layer2_output [4][4];
   logic signed [23:0]  correction;
   logic [PIXEL_BITS-1:0] pixel;
+  logic [PIXEL_BITS-1:0] video_pixel;
   logic [PIXEL_BITS-1:0] beat_pixels [3];
   logic [1:0]          beat_lane;
   logic [7:0]          beat_index;
@@ -159,15 +161,25 @@ module car_tile_requant
       pixel = total[9:0];
   end
 
+  // video range, from release 1.5
+  always_comb begin
+    if (clamp && pixel < 10'd64)
+      video_pixel = 10'd64;
+    else if (clamp && pixel > 10'd940)
+      video_pixel = 10'd940;
+    else
+      video_pixel = pixel;
+  end
+
   // beat assembly and line counts
   always_ff @(posedge clk) begin
     if (layer3_phase[SUM_PHASE+1]) begin
       if (beat_lane == 2'd3) begin
-        beat_data <= {pixel, beat_pixels[2], beat_pixels[1], beat_pixels[0]};
+        beat_data <= {video_pixel, beat_pixels[2], beat_pixels[1], beat_pixels[0]};
         beat_sof <= beat_index == '0 && line_index == '0;
         beat_eol <= beat_index == 8'(OUT_BEATS - 1);
       end else begin
-        beat_pixels[beat_lane] <= pixel;
+        beat_pixels[beat_lane] <= video_pixel;
       end
     end
   end
