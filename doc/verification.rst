@@ -396,7 +396,7 @@ free slot.
 Own simulation checks
 =====================
 
-Four checks cover what the sign-off bench does not see. Each script
+Five checks cover what the sign-off bench does not see. Each script
 regenerates what it needs under ``build/``, calls the simulator through the
 hook that ``SIMULATE`` names (``tools/simulate.sh`` by default), and fails
 when the hook is missing or the simulation does not end with its pass line.
@@ -425,12 +425,17 @@ Command                                             Check
 ``[TILE_NETLIST TILE_CHAINS]``                      models. A known pattern goes into every chain and
                                                     must leave it after exactly the chain's length.
                                                     For the top, chains 0 to 15 run through the tiles.
+``scripts/sim_clamp.sh [--gates TILE_NETLIST]``     ``SHIFT.CLAMP`` of release 1.5 in all four tiles,
+``[RTL_FILE ...]`` (``make sim-clamp``,             on the released RTL in ``build/eco/src``, or with
+``make sim-clamp-gates TILE_NETLIST=...``)          every tile as the routed tile's netlist.
 ==================================================  ===================================================
 
-A stand-in file given to the first three replaces the design file of the same
-name, which is how a broken copy is tried. The scan check maps every cell to
-its regular-Vt twin, because the kit gives models for that Vt only, and uses
-the project's own clock-gate model.
+A stand-in file given to the first three and to the clamp test replaces the
+design file of the same name, which is how a broken copy is tried. The scan
+check maps every cell to its regular-Vt twin, because the kit gives models
+for that Vt only, and uses the project's own clock-gate model. The clamp
+test's gate-level run does the same, leaves out the tile's RTL files
+(``car_tile*.sv``) and reads the netlist in their place.
 
 All 32 pairs of tile and bank read in exactly 7 cycles, with 271 of the
 tiles' own reads and with the forced ones.
@@ -441,6 +446,45 @@ the model's. Its outputs take 12,558,187 cycles from the first to the last,
 cycles. The simulation takes 31 s of wall time, and the script 60 s with the
 model's 28 s (1.1 GB). The bench holds a picture of that size only with the
 define ``CAR_FULL_PICTURE``, which the script alone sets.
+
+The clamp test (``tests/clamp_tb.sv``) works out every expected pixel
+itself. Its directed pictures are six lines with all weights at 0, so each
+output is ``clamp(L + (BIAS3 >>> S3), 0, 1023)``, limited once more to 64 to
+940 when ``CLAMP`` is 1. They are run for the corrections 0, -5
+(``BIAS3`` = -9, S3 = 1) and 37 (``BIAS3`` = 150, S3 = 2), each with
+``CLAMP`` at 0 and at 1. The luma of most columns is a wanted value before the video clamp (0,
+1, 62, 63, 64, 65, 511, 512, 939, 940, 941, 942, 1022 or 1023) less the
+correction, limited to 0 to 1023. The other columns carry luma 0, luma 1023
+and mid-range values. A directed picture fails when one of its stripes has no
+pixel at 63, 64, 940 or 941 before the video clamp. One more picture comes
+from the model, with the ``dense`` weights and ``CLAMP`` set, on ramps and
+flat fields around 64 and 940. The clamp changes 14,172 of its 23,040 pixels.
+Its definition lies in ``tests/clamp_cases``, because ``make cases`` reads
+only ``tests/cases``, and the script writes its case files into the test's
+own folder. The test also checks the following.
+
+* ``REVISION`` reads 0x01050105.
+* ``SHIFT`` reads 0 after reset, and reads back bits 12 to 0 as written and 0
+  above, with ``CLAMP`` set and cleared, through ``TILE_RD`` of every tile and
+  through ``TILE_CFG``.
+* A core reset after the model's picture clears ``SHIFT``, and the next
+  picture, set up without a ``SHIFT`` write, passes 0 to 63 and 941 to 1023
+  unchanged.
+* ``CLAMP`` is written while a picture streams, from 0 to 1 with the input
+  running and from 1 to 0 with the input held after four lines. A line whose
+  last beat left before the write's first handshake must be old, and a line
+  whose first input beat was taken after the write response must be new. A
+  line in between passes when each of its pixels is one of the two values.
+  Every stripe must have old and new lines.
+
+On the ECO's RTL the test passes in 474,014 cycles. With the simulator held
+to 3 threads the simulation takes 4 to 6 s of wall time, and
+``make sim-clamp`` 5.7 to 6.9 s. The write with the input running gave 4
+old, 8 new and 12 window lines over the four stripes, and the write with the
+input held 8 of each. With the release 1.4 tile netlist in all four tiles the
+simulation takes 74 to 82 s and 680 MB. It fails there on every ``CLAMP`` 1
+check and on the read-back of bit 12, and passes every check with ``CLAMP``
+at 0, which shows that the gate-level set-up itself is sound.
 
 The checks were seen to fail on these inputs:
 
@@ -476,6 +520,15 @@ ECO equivalence        ECO with the select flop on a gated clock leaf (first   n
                        release run of 1.3, before the stage's fix)             ``axi_rdata[0]``, exit 1
 top die area           placed release 1.2 top with ``TOP_DIE_AREA_MAX`` at     die area 93581 um2, at
 (``check-top``)        90,000 um2                                              most 90000, exit 2
+clamp test             released RTL, the clamp's low bound at 65               ``expected 64, seen 65``,
+(``check-bad``)        (``tests/bad/clamp_off_by_one``)                        exit 1
+clamp test             released RTL, the high bound at 941                     ``expected 940, seen 941``,
+                                                                               exit 1
+clamp test             released RTL clamping whatever ``CLAMP`` holds          every ``CLAMP`` 0 picture
+                                                                               fails, exit 1
+clamp test             release 1.4 tile netlist (``base/6_final.v``) in all    ``SHIFT`` reads ``0fff``
+(``sim-clamp-gates``)  four tiles                                              after ``1fff``, 56,452
+                                                                               errors, exit 1
 =====================  ======================================================  ==========================
 
 The scan check passes on the placed and on the routed tile (chains of 1649,
