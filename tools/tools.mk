@@ -65,3 +65,24 @@ equivalence_top = $(call equivalence_job,$(1),$(2),$(3),$(4),$(PROJECT_DIR)/tool
 define pnr_script
 env $(2) $(PNR) -threads $(THREADS) -exit $(1)
 endef
+
+# Sequential equivalence of the tile's RTL with a changed copy of it, from a
+# reset on: RTL file list, folder of the copy, work folder.
+# The checker reads only gates on the candidate side and no x, so the copy's
+# reference is lowered to Yosys's gate cells and its x's are tied to 0. They
+# stand only in the default arms of register multiplexers, and golden_x: free
+# makes the proof hold for any value of the RTL's x's anyway.
+define equivalence_mutant
+rm -rf $(3) && mkdir -p $(3)/in
+cd $(PROJECT_DIR) && $(SYNTH) ref --top car_tile $(EQ_LIBS) --remove-port scan_out --threads $(EQ_THREADS) \
+  -f $(1) -o $(3)/in/rtl.v > $(3)/ref_rtl.log 2>&1 || { tail -20 $(3)/ref_rtl.log; exit 1; }
+cd $(2) && $(SYNTH) ref --top car_tile $(EQ_LIBS) --remove-port scan_out --threads $(EQ_THREADS) \
+  -f $(1) -o $(3)/mutant_ref.v > $(3)/ref_mutant.log 2>&1 || { tail -20 $(3)/ref_mutant.log; exit 1; }
+yosys -q -p "$(foreach lib,$(EQ_LIB_FILES),read_liberty -lib $(lib);) read_verilog -icells $(3)/mutant_ref.v; \
+  hierarchy -top car_tile; techmap; setundef -zero; write_verilog -noattr -noexpr $(3)/in/mutant.v" \
+  > $(3)/lower.log 2>&1 || { tail -20 $(3)/lower.log; exit 1; }
+sed 's|@THREADS@|$(EQ_THREADS)|' $(PROJECT_DIR)/tools/eqcheck_mutant.yaml > $(3)/in/job.yaml
+for lib in $(EQ_LIB_FILES); do echo "  - '$$lib'" >> $(3)/in/job.yaml; done
+cd $$(realpath $(3)) && $(EQCHECK) --config in/job.yaml > eqcheck.log 2>&1; status=$$?; tail -1 eqcheck.log; \
+  echo "eqcheck exit $$status"; exit $$status
+endef
