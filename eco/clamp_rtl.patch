@@ -16,14 +16,14 @@
      .height(height)
    );
  
-@@ -278,6 +280,7 @@
-     .shift1(shift1),
-     .shift2(shift2),
-     .shift3(shift3),
+@@ -300,6 +302,7 @@
+ 
+   car_tile_sender u_sender (
+     .clk(clk),
 +    .clamp(clamp),
-     .layer1_phase(layer1_phase),
-     .layer2_phase(layer2_phase),
-     .layer3_phase(layer3_phase),
+     .rst_n(local_rst_n),
+     .push(beat_push),
+     .push_data(beat_data),
 --- a/rtl/car_tile_config.sv
 +++ b/rtl/car_tile_config.sv
 @@ -22,6 +22,7 @@
@@ -69,50 +69,42 @@
      if (address == CFG_HEIGHT)
        read_word = {20'd0, height};
      if (address == CFG_TSTATUS)
---- a/rtl/car_tile_requant.sv
-+++ b/rtl/car_tile_requant.sv
-@@ -13,6 +13,7 @@
-   input  logic [3:0]                   shift1,
-   input  logic [3:0]                   shift2,
-   input  logic [3:0]                   shift3,
-+  input  logic                         clamp,
+--- a/rtl/car_tile_sender.sv
++++ b/rtl/car_tile_sender.sv
+@@ -7,6 +7,7 @@
+ (
+   input  logic                 clk,
+   input  logic                 rst_n,
++  input  logic                 clamp,
  
-   // sums and phase
-   input  logic [PHASES-1:0]            layer1_phase,
-@@ -57,6 +58,7 @@
-   logic [6:0]          layer2_output [4][4];
-   logic signed [23:0]  correction;
-   logic [PIXEL_BITS-1:0] pixel;
-+  logic [PIXEL_BITS-1:0] video_pixel;
-   logic [PIXEL_BITS-1:0] beat_pixels [3];
-   logic [1:0]          beat_lane;
-   logic [7:0]          beat_index;
-@@ -159,15 +161,26 @@
-       pixel = total[9:0];
+   // beats from layer 3
+   input  logic                 push,
+@@ -77,9 +78,27 @@
+       pix_out_valid <= send;
    end
  
 +  // Video range, from release 1.5. The change is made in metal on the routed
-+  // tile, between the adder's clamp and the beat registers.
++  // tile, between the head of the queue and the port register.
++  logic [BEAT_BITS-1:0] head_video;
++
 +  always_comb begin
-+    if (clamp && pixel < 10'd64)
-+      video_pixel = 10'd64;
-+    else if (clamp && pixel > 10'd940)
-+      video_pixel = 10'd940;
-+    else
-+      video_pixel = pixel;
++    for (int lane = 0; lane < 4; lane++) begin
++      logic [PIXEL_BITS-1:0] value;
++
++      value = queue[0][PIXEL_BITS*lane +: PIXEL_BITS];
++      if (clamp && value < 10'd64)
++        head_video[PIXEL_BITS*lane +: PIXEL_BITS] = 10'd64;
++      else if (clamp && value > 10'd940)
++        head_video[PIXEL_BITS*lane +: PIXEL_BITS] = 10'd940;
++      else
++        head_video[PIXEL_BITS*lane +: PIXEL_BITS] = value;
++    end
 +  end
 +
-   // beat assembly and line counts
    always_ff @(posedge clk) begin
-     if (layer3_phase[SUM_PHASE+1]) begin
-       if (beat_lane == 2'd3) begin
--        beat_data <= {pixel, beat_pixels[2], beat_pixels[1], beat_pixels[0]};
-+        beat_data <= {video_pixel, beat_pixels[2], beat_pixels[1], beat_pixels[0]};
-         beat_sof <= beat_index == '0 && line_index == '0;
-         beat_eol <= beat_index == 8'(OUT_BEATS - 1);
-       end else begin
--        beat_pixels[beat_lane] <= pixel;
-+        beat_pixels[beat_lane] <= video_pixel;
-       end
-     end
+     if (send)
+-      pix_out_data <= queue[0][BEAT_BITS-1:0];
++      pix_out_data <= head_video;
    end
+ 
+   always_ff @(posedge clk) begin

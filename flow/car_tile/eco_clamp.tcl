@@ -1,7 +1,10 @@
 # Metal-only ECO of release 1.5 on the routed base tile: the SHIFT.CLAMP
-# register and the video-range clamp of the output pixel, wired from spare
-# cells. No base cell is added, moved, removed or resized, and only the nets
-# whose pins change are rerouted.
+# register and the video-range clamp of the output pixels, wired from spare
+# cells. The clamp sits behind the sender's queue, where the output port
+# register loads the head entry, because the path into the beat registers
+# has too little slack for spare cells (run M1). No base cell is added,
+# moved, removed or resized, and only the nets whose pins change are
+# rerouted.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_base.odb eco_base.sdc
@@ -89,44 +92,84 @@ proc new_net {name} {
   return [odb::dbNet_create $::block eco_clamp_$name]
 }
 
-# One gate: cell kind from a group, its inputs as pin net pairs, and a new
-# net on its output
-proc gate {group kind name inputs} {
-  set inst [take $group $kind]
-  set out [new_net $name]
-  foreach {pin net} $inputs { wire $inst $pin $net }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { wire $inst [[$iterm getMTerm] getName] $out }
+# Group centers, for choosing the nearest group that still has a cell
+set group_points {}
+dict for {key list} $spares {
+  set group [lindex [split $key ,] 0]
+  foreach entry $list { dict lappend group_points $group [[lindex $entry 1] getLocation] }
+}
+set group_center {}
+dict for {group points} $group_points {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
   }
-  return $out
+  dict set group_center $group [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+proc groups_near {x y} {
+  set order {}
+  dict for {group center} $::group_center {
+    lassign $center cx cy
+    lappend order [list [expr {abs($cx - $x) + abs($cy - $y)}] $group]
+  }
+  return [lmap entry [lsort -integer -index 0 $order] { lindex $entry 1 }]
+}
+proc available {group kind} {
+  set key $group,$kind
+  return [expr {[dict exists $::spares $key] && [llength [dict get $::spares $key]] > 0}]
+}
+
+# Tie nets of a group, from its own tie-high and tie-low spares
+set ties {}
+proc tie {group level} {
+  if {![dict exists $::ties $group,$level]} {
+    lassign [expr {$level ? {TIEHIx1 H} : {TIELOx1 L}}] kind pin
+    set net [pin_net [take $group $kind] $pin]
+    $net setDoNotTouch 0
+    touch $net
+    dict set ::ties $group,$level $net
+  }
+  return [dict get $::ties $group,$level]
+}
+
+# One gate with a new output net. Each choice is a cell kind and its input
+# pins. The first group in the list that holds one of the kinds gives the
+# cell, so that a far group serves only when the near ones are used up. ONE
+# and ZERO in a choice stand for the group's own tie nets.
+proc gate {name groups choices} {
+  foreach group $groups {
+    foreach {kind inputs} $choices {
+      if {![available $group $kind]} continue
+      set inst [take $group $kind]
+      set out [new_net $name]
+      foreach {pin net} $inputs {
+        if {$net eq "ONE"} { set net [tie $group 1] }
+        if {$net eq "ZERO"} { set net [tie $group 0] }
+        wire $inst $pin $net
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { wire $inst [[$iterm getMTerm] getName] $out }
+      }
+      return $out
+    }
+  }
+  error "eco_clamp: no spare for $name among [join [dict keys $choices] {, }]"
+}
+proc inverter {name groups input} {
+  return [gate $name $groups [list INVx2 [list A $input] NAND2x1 [list A $input B ONE] \
+    NOR2x1 [list A $input B ZERO] XOR2x1 [list A $input B ONE]]]
+}
+proc and2 {name groups a b} {
+  return [gate $name $groups [list AND2x2 [list A $a B $b] AND3x1 [list A $a B $b C ONE] \
+    AND4x1 [list A $a B $b C ONE D ONE]]]
+}
+proc and3 {name groups a b c} {
+  return [gate $name $groups [list AND3x1 [list A $a B $b C $c] AND4x1 [list A $a B $b C $c D ONE]]]
 }
 
 global_route -start_incremental
-
-# The pixel bus between the adder's clamp and the beat registers. Each bit
-# drives the load multiplexers of beat_data[30 + bit] and of the three
-# beat_pixels registers of that bit, and nothing else.
-set pixel {}
-set pixel_loads {}
-for {set bit 0} {$bit < 10} {incr bit} {
-  set mux [driver [pin_net [register u_requant.beat_data\[[expr {30 + $bit}]\]] D]]
-  set net [pin_net $mux A1]
-  set loads [input_loads $net]
-  set expected [list u_requant.beat_data\[[expr {30 + $bit}]\]]
-  foreach lane {0 1 2} { lappend expected u_requant.beat_pixels\[$lane\]\[$bit\] }
-  set reached {}
-  foreach load $loads {
-    foreach target [input_loads [pin_net [$load getInst] Y]] {
-      if {[[$target getMTerm] getName] eq "D"} { lappend reached [register_name [$target getInst]] }
-    }
-  }
-  if {[lsort $reached] ne [lsort $expected]} {
-    error "eco_clamp: pixel bit $bit ([$net getName]) reaches [lsort $reached]"
-  }
-  dict set pixel $bit $net
-  dict set pixel_loads $bit $loads
-}
-puts "eco_clamp: pixel bus found, 4 loads a bit"
 
 # Write decode of SHIFT. Every shift_word multiplexer takes the same two
 # select nets, load and hold, each already low in reset. Hold is the one
@@ -178,19 +221,25 @@ for {set bit 0} {$bit < 6} {incr bit} {
 }
 set read_register [register u_config.cfg_rdata\[12\]]
 
-# Cells from the requantizer's group, beside the pixel path and the
-# configuration port registers, and from the map port's group next to it
-set near requant0
-set far map0
+# The register, its write logic and the read-back take the groups nearest
+# to the configuration port registers.
+lassign [$read_register getLocation] x y
+set near [groups_near $x $y]
 
 # Clamp register. A spare flop has no reset pin, so the load and hold
 # selects, both low in reset, clear it. Its QN is the inverted clamp bit.
-set flop [take $near SDFHx1]
+set flop ""
+foreach group $near {
+  if {[available $group SDFHx1]} {
+    set flop [take $group SDFHx1]
+    break
+  }
+}
 set clamp_n [new_net clamp_n]
 wire $flop QN $clamp_n
-set clamp [gate $near INVx2 clamp [list A $clamp_n]]
-set write_bit [gate $far INVx2 write_bit [list A $write_bit_n]]
-set next [gate $near AO22x1 clamp_next [list A1 $load A2 $write_bit B1 $hold B2 $clamp]]
+set clamp [inverter clamp $near $clamp_n]
+set write_bit [inverter write_bit $near $write_bit_n]
+set next [gate clamp_next $near [list AO22x1 [list A1 $load A2 $write_bit B1 $hold B2 $clamp]]]
 wire $flop D $next
 
 # The clamp register's clock comes from the leaf net of the nearest register
@@ -295,57 +344,126 @@ puts [format "eco_clamp: chain %d, after %s and before %s, %.1f um away" $after_
 # Read-back. SHIFT is word 0x39 (address bits 5, 4, 3 and 0 set), and the
 # read data bit is 0 for that word in the base, so the clamp bit is ORed in
 # for that word outside reset.
-set ones_high [gate $far NOR2x1 ones_high [list A [lindex $address_n 5] B [lindex $address_n 4]]]
-set ones_low [gate $far NOR2x1 ones_low [list A [lindex $address_n 3] B [lindex $address_n 0]]]
-set clamp_run [gate $far NOR2x1 clamp_run [list A $clamp_n B $reset]]
-set select [gate $far AND4x1 read_select [list A $ones_high B $ones_low C [lindex $address_n 2] D [lindex $address_n 1]]]
+set ones_high [gate ones_high $near [list NOR2x1 [list A [lindex $address_n 5] B [lindex $address_n 4]]]]
+set ones_low [gate ones_low $near [list NOR2x1 [list A [lindex $address_n 3] B [lindex $address_n 0]]]]
+set clamp_run [gate clamp_run $near [list NOR2x1 [list A $clamp_n B $reset]]]
+set select [gate read_select $near [list AND4x1 [list A $ones_high B $ones_low C [lindex $address_n 2] D [lindex $address_n 1]]]]
 set read_old [pin_net $read_register D]
-set read_new [gate $far AO21x1 read_data [list A1 $select A2 $clamp_run B $read_old]]
+set read_new [gate read_data $near [list AO21x1 [list A1 $select A2 $clamp_run B $read_old]]]
 wire $read_register D $read_new
 
-# Video range. Low means P < 64 and high P > 940, each only with the clamp
-# bit set. Bits 9 to 7 are the same in P, 64 and 940 whenever either holds,
-# so only bits 6 to 0 change. The pixel arrives late, so high is built in
-# four levels: P > 940 is P[9:7] = 7 and P[6:0] > 44, that is bit 6, or bit
-# 5 with bit 4, or bit 5 with bits 3, 2 and one of bits 1 and 0.
-proc p {bit} { return [dict get $::pixel $bit] }
-set one [pin_net [take $near TIEHIx1] H]
-$one setDoNotTouch 0
-touch $one
-set low_upper [gate $near NOR3x1 low_upper [list A $clamp_n B [p 9] C [p 8]]]
-set low_lower [gate $near NOR2x1 low_lower [list A [p 7] B [p 6]]]
-set low_n [gate $near NAND2x1 low_n [list A $low_upper B $low_lower]]
-set top_three [gate $far AND3x1 top_three [list A [p 9] B [p 8] C [p 7]]]
-set any_10 [gate $near OR2x2 any_10 [list A [p 1] B [p 0]]]
-set above_44 [gate $near AND4x1 above_44 [list A [p 5] B [p 3] C [p 2] D $any_10]]
-set above_47 [gate $near AO21x1 above_47 [list A1 [p 5] A2 [p 4] B [p 6]]]
-set above [gate $near AO22x1 above [list A1 $clamp A2 $above_44 B1 $clamp B2 $above_47]]
-set high [gate $near AND2x2 high [list A $top_three B $above]]
-set high_n [gate $near NAND2x1 high_n [list A $top_three B $above]]
-
-# New pixel bits. Bit 6 is set by low and cleared by high, bits 5, 3 and 2
-# the reverse, and bits 4, 1 and 0 are cleared by either.
-set bit_6_n [gate $near INVx2 bit_6_n [list A [p 6]]]
-set clamped {}
-dict set clamped 6 [gate $near OAI21x1 pixel_6 [list A1 $bit_6_n A2 $high B $low_n]]
-foreach bit {5 3 2} {
-  dict set clamped $bit [gate $near AO21x1 pixel_$bit [list A1 [p $bit] A2 $low_n B $high]]
+# Video range, one clamp for each pixel of the beat. The port register
+# pix_out_data loads the head of the queue on a send, through a multiplexer
+# that takes each bit either as the queue register's value or, through a
+# gate of its own, as its inverted output. The clamp takes the value (an
+# inverter makes it where the base has none) and gives the multiplexer what
+# it took before, inverted again where needed. Bits 9 to 7 are the same in
+# P, 64 and 940 whenever the clamp acts, so only bits 6 to 0 move. Low means
+# P < 64 and high P > 940, each only with the clamp bit set.
+proc queue_bit {bit} {
+  set head [register u_sender.queue\[0\]\[$bit\]]
+  set inverted [pin_net $head QN]
+  set value ""
+  foreach iterm [input_loads $inverted] {
+    set inst [$iterm getInst]
+    if {[string match INV* [[$inst getMaster] getName]]} { set value [pin_net $inst Y] }
+  }
+  return [list $value $inverted]
 }
-foreach bit {4 1} {
-  dict set clamped $bit [gate $near AND3x1 pixel_$bit [list A [p $bit] B $low_n C $high_n]]
+proc port_pins {bit value inverted} {
+  set mux [driver [pin_net [register u_sender.pix_out_data\[$bit\]] D]]
+  set pins {}
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$value ne "" && $net eq $value} {
+      lappend pins [list $iterm 1]
+      continue
+    }
+    set source [driver $net]
+    if {[[$source getMaster] isSequential]} continue
+    foreach other [$source getITerms] {
+      if {[$other isInputSignal] && [$other getNet] eq $inverted} {
+        if {[llength [input_loads $net]] != 1} { error "eco_clamp: [$net getName] feeds more than pix_out_data\[$bit\]" }
+        lappend pins [list $other 0]
+      }
+    }
+  }
+  if {[llength $pins] == 0} { error "eco_clamp: pix_out_data\[$bit\] takes no queue\[0\]\[$bit\]" }
+  return $pins
 }
-dict set clamped 0 [gate $near AND4x1 pixel_0 [list A [p 0] B $low_n C $high_n D $one]]
 
-# The beat registers' multiplexers move to the new bits.
-set moved 0
-dict for {bit net} $clamped {
-  foreach iterm [dict get $pixel_loads $bit] {
-    wire [$iterm getInst] [[$iterm getMTerm] getName] $net
-    incr moved
+# Each lane has a home group of its own, the nearest one left, and takes
+# further cells from the groups nearest to its home. The clamp bit reaches
+# the lanes through a buffer and is inverted again in each home group.
+set homes {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  set sum_x 0
+  set sum_y 0
+  for {set bit 0} {$bit < 10} {incr bit} {
+    lassign [[register u_sender.pix_out_data\[[expr {10 * $lane + $bit}]\]] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  foreach group [groups_near [expr {$sum_x / 10}] [expr {$sum_y / 10}]] {
+    if {$group ni $homes} {
+      lappend homes $group
+      break
+    }
   }
 }
-puts "eco_clamp: $moved pixel loads moved to the clamp"
-
+set clamp_lanes [gate clamp_lanes $near [list BUFx4 [list A $clamp_n]]]
+set moved 0
+for {set lane 0} {$lane < 4} {incr lane} {
+  set home [lindex $homes $lane]
+  set groups [groups_near {*}[dict get $group_center $home]]
+  puts "eco_clamp: lane $lane in $home, then [lrange $groups 1 2]"
+  set clamp [inverter lane${lane}_clamp $groups $clamp_lanes]
+  set p {}
+  set pins {}
+  for {set bit 0} {$bit < 10} {incr bit} {
+    set index [expr {10 * $lane + $bit}]
+    lassign [queue_bit $index] value inverted
+    if {$bit < 7} { dict set pins $bit [port_pins $index $value $inverted] }
+    if {$value eq ""} { set value [inverter lane${lane}_value_$bit $groups $inverted] }
+    dict set p $bit $value
+  }
+  set n [string cat lane $lane _]
+  proc b {bit} { upvar 1 p p; return [dict get $p $bit] }
+  set none_98 [gate ${n}none_98 $groups [list NOR2x1 [list A [b 9] B [b 8]] NOR3x1 [list A [b 9] B [b 8] C ZERO]]]
+  set none_76 [gate ${n}none_76 $groups [list NOR2x1 [list A [b 7] B [b 6]] NOR3x1 [list A [b 7] B [b 6] C ZERO]]]
+  set none [and2 ${n}none $groups $none_98 $none_76]
+  set low_n [gate ${n}low_n $groups [list NAND2x1 [list A $clamp B $none]]]
+  set top_three [and3 ${n}top_three $groups [b 9] [b 8] [b 7]]
+  set any_10 [gate ${n}any_10 $groups [list OR2x2 [list A [b 1] B [b 0]]]]
+  set above_44 [gate ${n}above_44 $groups [list AND4x1 [list A [b 5] B [b 3] C [b 2] D $any_10]]]
+  set above_47 [gate ${n}above_47 $groups [list AO21x1 [list A1 [b 5] A2 [b 4] B [b 6]]]]
+  set above [gate ${n}above $groups [list AO22x1 [list A1 $clamp A2 $above_44 B1 $clamp B2 $above_47]]]
+  set high [and2 ${n}high $groups $top_three $above]
+  set high_n [gate ${n}high_n $groups [list NAND2x1 [list A $top_three B $above]]]
+  set bit_6_n [inverter ${n}bit_6_n $groups [b 6]]
+  set out {}
+  dict set out 6 [gate ${n}pixel_6 $groups [list OAI21x1 [list A1 $bit_6_n A2 $high B $low_n]]]
+  foreach bit {5 3 2} {
+    dict set out $bit [gate ${n}pixel_$bit $groups [list AO21x1 [list A1 [b $bit] A2 $low_n B $high]]]
+  }
+  foreach bit {4 1 0} {
+    dict set out $bit [and3 ${n}pixel_$bit $groups [b $bit] $low_n $high_n]
+  }
+  dict for {bit list} $pins {
+    foreach entry $list {
+      lassign $entry iterm positive
+      set net [dict get $out $bit]
+      if {!$positive} {
+        if {![dict exists $out n$bit]} { dict set out n$bit [inverter ${n}pixel_${bit}_n $groups $net] }
+        set net [dict get $out n$bit]
+      }
+      wire [$iterm getInst] [[$iterm getMTerm] getName] $net
+      incr moved
+    }
+  }
+}
+puts "eco_clamp: $moved port multiplexer pins moved to the clamps"
 # Reroute the touched nets. ASAP7 has no antenna rules, and the antenna cure
 # could add cells, so it stays off.
 foreach net $touched {
@@ -367,7 +485,7 @@ foreach net [lsort [lmap net $touched { $net getName }]] {
     [dict get $global_slack $net max] [dict get $global_slack $net min]]
 }
 if {[info exists ::env(ECO_STOP_AT_GLOBAL_ROUTE)]} {
-  report_checks -through [get_nets eco_clamp_pixel_5] -fields {cap slew fanout input_pins} -digits 1 > $::env(REPORTS_DIR)/eco_global_route.rpt
+  report_checks -through [get_nets eco_clamp_lane3_pixel_5] -fields {cap slew fanout input_pins} -digits 1 > $::env(REPORTS_DIR)/eco_global_route.rpt
   report_checks -through [get_nets eco_clamp_read_data] -fields {cap slew fanout input_pins} -digits 1 >> $::env(REPORTS_DIR)/eco_global_route.rpt
   puts "eco_clamp: stopped at global route"
   exit
