@@ -29,6 +29,7 @@ help:
 	@echo "make report-route-tile  extracted timing, antennas and area of the routed tile"
 	@echo "make image-route-tile   picture of the routed tile"
 	@echo "make views-tile   abstract, timing views and insertion delay (TILE_VIEW_STAGE=3_place for early ones)"
+	@echo "make mutant-proof  RTL against the copy that MUTANT_PATCH changes, from a reset on (outside CI)"
 
 # tile
 TILE         := $(BUILD)/car_tile
@@ -251,9 +252,25 @@ eco-sources: $(ECO)/design.json
 
 include $(wildcard $(PROJECT_DIR)/flow/car_top/top.mk)
 
+# Proof that a tile mutant is equivalent to the RTL at the tile's ports, from
+# a reset on. The default is the survivor of run R16 in the requantizer. The
+# patch applies to a copy of rtl/ under build/, never to rtl/ itself.
+.PHONY: mutant-proof
+
+MUTANT       := $(BUILD)/mutant
+MUTANT_PATCH ?= $(PROJECT_DIR)/tests/mutants/scale_load_stuck.patch
+
+mutant-proof:
+	rm -rf $(MUTANT)
+	mkdir -p $(MUTANT)/src
+	cp -r $(PROJECT_DIR)/rtl $(MUTANT)/src/
+	patch -d $(MUTANT)/src -p1 --no-backup-if-mismatch < $(abspath $(MUTANT_PATCH))
+	printf '%s\n' $(TILE_FILES) > $(MUTANT)/rtl.f
+	$(call equivalence_mutant,$(MUTANT)/rtl.f,$(MUTANT)/src,$(MUTANT)/equiv)
+
 # test cases and the project's own simulation checks
 .PHONY: cases sim-xcheck sim-full-picture sim-map-latency sim-scan-tile sim-scan-top sim-clamp sim-clamp-gates \
-        ci signoff handoff
+        sim-clamp-off ci signoff handoff
 
 cases:
 	python3 $(PROJECT_DIR)/model/car_model.py cases --out $(BUILD)/cases
@@ -282,6 +299,10 @@ TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
 
 sim-clamp-gates: $(ECO)/design.json
 	$(PROJECT_DIR)/scripts/sim_clamp.sh --design $(ECO)/design.json --gates $(abspath $(TILE_NETLIST)) $(SIM_RTL)
+
+# every run of the locked testbench with no output beat made with the clamp on
+sim-clamp-off:
+	$(PROJECT_DIR)/scripts/sim_clamp_off.sh $(SIM_RTL)
 
 sim-scan-tile: $(TILE_RESULTS)/6_final.gds
 	$(PROJECT_DIR)/scripts/sim_scan_shift.sh car_tile $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/scan_chains.txt

@@ -367,7 +367,14 @@ Run R16, on the first freeze of 1.4, drew another set and left three tile
 mutants alive (28 of 30, 19 of 20 in control logic). None of them was drawn
 again on the final freeze, so we applied the two that are not an SRAM
 address pin by hand to a copy of the final RTL and ran the sign-off bench on
-each. Both passed it, so they stay listed.
+each. Both passed it. One of them is now proved equivalent on the RTL of
+release 1.5 (``make mutant-proof``, 27 s), and the other stays listed. The
+proof's target fails on a mutation that is not equivalent (the scale load a
+cycle early, ``MUTANT_PATCH=tests/mutants/scale_load_early.patch``), but it
+fails by running out of its search budget after 12.5 minutes, not with a
+counterexample, because that mutant's first wrong beat comes some 12,600
+cycles after reset. ``make sim-full-picture`` with that mutant fails the
+bench.
 
 ==============================================  ============================================================
 Mutant (run R16)                                What we found
@@ -378,9 +385,12 @@ Mutant (run R16)                                What we found
                                                 without the fault. No port can see it. The upper bits serve
                                                 only the wrap at the stripe's end.
 ``layer2_phase[11]`` stuck at 1 as the          The scaled value is then loaded in every cycle instead of
-requantizer's load of the scaled channels       once a step. The bench's outputs are unchanged, which means
-                                                that ``truncated`` and the map entry hold their values from
-                                                the load to the use. We did not prove that for every input.
+requantizer's load of the scaled channels       once a step. It is used only in the cycle after a load in
+                                                phase 11, because the phase bits shift by one a cycle, and
+                                                the value loaded in that cycle is the same with or without
+                                                the fault. ``make mutant-proof`` proves the mutant
+                                                equivalent at the tile's ports for every input after a
+                                                reset.
 ``u_luma.g_memory[0]`` address bit 4 inverted   A permutation of one macro's words for reads and writes
 at the macro                                    alike, of the kind that sign-off sets aside.
 ==============================================  ============================================================
@@ -486,6 +496,12 @@ simulation takes 74 to 82 s and 680 MB. It fails there on every ``CLAMP`` 1
 check and on the read-back of bit 12, and passes every check with ``CLAMP``
 at 0, which shows that the gate-level set-up itself is sound.
 
+The locked bench never sets ``CLAMP``, and its register run writes bit 12 of
+``SHIFT`` only in a pass that runs no picture. ``make sim-clamp-off`` shows
+that for every run of it: it binds a checker into each tile's requantizer
+and fails on an output beat assembled with the clamp on. All twelve runs
+pass on the RTL of release 1.5.
+
 The checks were seen to fail on these inputs:
 
 =====================  ======================================================  ==========================
@@ -520,6 +536,8 @@ ECO equivalence        ECO with the select flop on a gated clock leaf (first   n
                        release run of 1.3, before the stage's fix)             ``axi_rdata[0]``, exit 1
 top die area           placed release 1.2 top with ``TOP_DIE_AREA_MAX`` at     die area 93581 um2, at
 (``check-top``)        90,000 um2                                              most 90000, exit 2
+clamp off in the       RTL whose ``SHIFT`` writes always set ``CLAMP``         ``FAIL workload``, exit 1
+locked runs            (``tests/bad/clamp_on_after_write``)
 clamp test             released RTL, the clamp's low bound at 65               ``expected 64, seen 65``,
 (``check-bad``)        (``tests/bad/clamp_off_by_one``)                        exit 1
 clamp test             released RTL, the high bound at 941                     ``expected 940, seen 941``,

@@ -41,7 +41,8 @@ flags=${SIGNOFF_FLAGS:-}
 step signoff-tile signoff run signoff/car_tile.toml -j 8 $flags
 step signoff-top signoff run signoff/car_top_eco.toml -j 8 $flags
 
-# the project's own checks, on release 1.1's RTL where they simulate RTL
+# the project's own checks, on the released RTL (with the REVISION patch)
+# where they simulate RTL
 release_rtl=$(ls build/eco/src/rtl/*.sv 2>/dev/null | tr '\n' ' ')
 if [ -z "$release_rtl" ]; then
   echo "FAIL release-rtl: no patched RTL in build/eco/src/rtl"
@@ -51,6 +52,10 @@ fi
 step xcheck make sim-xcheck SIM_RTL="$release_rtl"
 step full-picture make sim-full-picture SIM_RTL="$release_rtl"
 step map-latency-simulation make sim-map-latency SIM_RTL="$release_rtl"
+step clamp make sim-clamp
+step clamp-gates make sim-clamp-gates
+step clamp-off-in-locked-runs make sim-clamp-off
+step mutant-proof make mutant-proof
 step scan-shift-tile make sim-scan-tile
 step scan-shift-top make sim-scan-top
 step flat-timing make flat-timing
