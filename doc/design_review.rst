@@ -397,7 +397,7 @@ Assertions in the RTL and the testbench are active in every run.
      - high
      - The released top names the ECO tile's views, GDS and sign-off run.
        Not needed in the end: the clamp did not meet timing as a metal-only
-       change (run M1), so release 1.5 has new base layers and the tile of
+       change (runs M1 to M3), so release 1.5 has new base layers and the tile of
        both top configurations is the 1.5 tile, whose RTL holds the clamp.
      - ``car_top_eco`` sign-off (levels item) in the release run
    * - I2
@@ -437,5 +437,6 @@ Assertions in the RTL and the testbench are active in every run.
      - The full mix planned by type over the groups with their distances,
        and the base slack of every touched path taken first, in the plan's
        section on the output clamp.
-     - run M1 (global route: -268 ps at SS on the clamp, +0.5 ps on the
-       read-back)
+     - runs M1 to M3 (global route at SS: -268 ps on the clamp ahead of
+       the beat registers, +0.5 ps on the read-back, -366 ps on the
+       clamps behind the queue)

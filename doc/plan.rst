@@ -875,15 +875,14 @@ five spare cells after the latest pixel bit. At global route (run M1) the
 clamp paths missed setup by 215 to 268 ps at SS. The spare cells, regular-Vt
 and single drive, took 55 to 85 ps each at SS, and the bus went 36 um out to
 the group and back, against 115 ps of base slack. The read-back met setup by
-0.5 ps. Two further cut points were studied on the netlist and not routed:
+0.5 ps.
 
-* the multiplexers of the output port register ``pix_out_data`` have 437 to
-  561 ps of setup slack at SS, but the clamp would be needed once a pixel of
-  the beat (four times), 17 of the 40 bits enter the multiplexers only
-  inverted, and the change would take about 110 of the tile's 280 spare
-  cells from every group, 60 to 90 um away;
-* the queue inputs take each bit of ``beat_data`` through five or six loads
-  of both polarities, so each of the 28 changed bits would need both.
+Runs M2 and M3 put the clamp behind the sender's queue instead, where the
+port register ``pix_out_data`` loads the head entry with 437 to 561 ps of
+slack. That takes four clamps, one a pixel of the beat, and about 115 spare
+cells. Only the lane whose cells sat in the requantizer's group met timing
+(+177 ps). The others reached groups 60 to 90 um away or spread over two of
+them, and missed by up to 366 ps.
 
 Release 1.5 therefore has new base layers. The clamp is in ``rtl/`` at the
 same point of the requantizer, the tile is laid out again on release 1.2's

@@ -1,6 +1,6 @@
-==================================================
-M1: the output clamp as a metal-only ECO (stopped)
-==================================================
+=========================================================
+M1 to M3: the output clamp as a metal-only ECO (stopped)
+=========================================================
 
 Run M1 wired ``SHIFT.CLAMP`` and the video-range clamp into release 1.4's
 routed tile (run L6's layout, equal to S11's) from the spare cells, with the
@@ -46,24 +46,52 @@ that the pixel bus had in the base (sign-off R17), no placement of the five
 levels closes the gap, and a single level with the round trip to the group
 would already use most of it. The run was stopped at global route.
 
-Two other cut points were studied on the netlist, and neither was routed:
+Runs M2 and M3 moved the cut behind the register, the pattern of run E3.
+The port register ``pix_out_data`` loads the head of the sender's queue
+through a multiplexer with 437 to 561 ps of setup slack at SS (R17), so the
+clamp goes between ``queue[0]`` and that multiplexer, once for each of the
+four pixels of a beat. The patch moves the RTL clamp there to match. In the
+base, 17 of the 40 multiplexers take their bit only inverted, through a gate
+of their own on the queue register's ``QN``, so the stage makes the value
+with an inverter where needed and gives those gates the inverted clamp
+output. The stage script of both runs is commit ``6cae340``, which main
+holds as the second parent of ``d524616``. The queue inputs of the sender,
+where each bit enters through five or six loads of both polarities, were not
+tried.
 
-========================  =======================  ===========================================
-Cut                       Setup at SS (R17)        Why it was not taken
-========================  =======================  ===========================================
-``beat_data`` into the    full cycle               every bit enters the queue through 5 or 6
-sender's queue                                     loads of both polarities, so each of the 28
-                                                   changed bits needs both, for four clamps
-``queue[0]`` into the     +437 to +561 ps          four clamps (one a pixel of the beat), and
-port register                                      17 of the 40 bits enter the multiplexers
-``pix_out_data``                                   only inverted: about 110 of the 280 spares,
-                                                   from every group, 60 to 90 um away
-========================  =======================  ===========================================
+M2 took every cell from the nearest group that still had its kind. The four
+clamps, 113 cells, spread over six groups, and the worst path crossed
+three of them 60 to 90 um apart, with slews up to 589 ps:
 
-The second is the pattern of run E3, behind the register, and has the timing
-room. It was set aside for its size, a third of the tile's spares for one
-field, which would leave the groups near the pixel path empty for later
-fixes.
+.. code-block:: text
+
+   177.2  609.2 ^ _31304_/Y (INVx1_ASAP7_75t_R)          23.4 fF to a far group
+   135.3  763.6 v spare_mac1_NOR3x1_19/Y (NOR3x1_ASAP7_75t_R)
+   100.6  866.0 v spare_mac0_AND2x2_11/Y (AND2x2_ASAP7_75t_R)
+   278.1 1160.1 ^ spare_mac2_NAND2x1_6/Y (NAND2x1_ASAP7_75t_R)   37.1 fF
+   201.1 1405.3 ^ spare_mac0_AO21x1_26/Y (AO21x1_ASAP7_75t_R)
+          -366.4   slack (VIOLATED)       lane 3; -659.5 ps on lane 2
+
+M3 gave each lane a home group, the nearest one left, with further cells
+from the groups nearest to that home, and buffered the clamp bit to the
+lanes. Worst setup at global route, SS:
+
+========  ==================  =========  ===================================
+Lane      Home group          Setup      Cells outside the home group
+========  ==================  =========  ===================================
+0         ``requant0``        +177.3 ps  none on the worst path
+1         ``map0``            -346.6 ps  inverters from ``mac0``
+2         ``mac1``            -29.7 ps   none on the worst path
+3         ``mac0``            -365.7 ps  ``AND4`` from ``feature0``
+clamp bit ``requant0``        -202.3 ps  buffer into all four homes
+========  ==================  =========  ===================================
+
+Only the lane whose group sits by the sender meets timing. A lane needs
+about 20 cells and up to ten inverters, which no group holds beside the rest
+of the mix, so every other lane reaches into a second group or lies 60 to 90
+um from the sender, and each spare cell on such a path took 100 to 160 ps at
+SS. Only two groups are near the sender, and their 70 cells cannot hold the
+register, the read-back and four clamps.
 
 Release 1.5 is therefore an all-layer change: the clamp in ``rtl/`` at the
 point of the first attempt, the tile laid out again on release 1.2's outline
