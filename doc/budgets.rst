@@ -91,8 +91,8 @@ The top balances against the tile's insertion delay, which the tile flow
 writes to ``build/car_tile/views/insertion.txt`` with its views. It is the
 mean clock arrival at the tile's registers, measured from an ideal edge at the
 tile's clock pin, the same way the timing views count it. The routed tiles
-of releases 1.2 (runs S6 and S7), 1.3 (run A6) and 1.4 (run L5) give these
-values:
+of releases 1.2 (runs S6 and S7), 1.3 (run A6), 1.4 (run L5) and 1.5 (run N1)
+give these values:
 
 .. list-table::
    :header-rows: 1
@@ -101,21 +101,27 @@ values:
      - Release 1.2
      - Release 1.3
      - Release 1.4
+     - Release 1.5
    * - SS
      - 228.3 ps
      - 199.9 ps
      - 243.6 ps
+     - 224.8 ps
    * - TT
      - 162.8 ps
      - 142.1 ps
      - 174.2 ps
+     - 160.9 ps
    * - FF
      - 125.5 ps
      - 109.5 ps
      - 134.4 ps
+     - 124.4 ps
 
 Release 1.4's tree is deeper, because the tree builder balances the new
-gated register groups against the free clock (run record L1 to L5).
+gated register groups against the free clock (run record L1 to L5). Release
+1.5's tile, laid out again with the clamp, came out 18.8 ps shorter at SS,
+and the top was balanced to its own views.
 
 Note that a real driver at the pin makes the edge slower. With the
 ``BUFx4`` of the budgets in front of the pin, the same registers see the clock

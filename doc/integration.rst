@@ -331,7 +331,7 @@ so that a fault found after the base layers are made can be fixed in metal
 and via layers. The plan gives the mix and the reasons for it. Each group
 holds 35 cells and the tie-low cells that hold their inputs (four a group,
 seven in the top's register group). Positions are the groups' centres, in
-um from the level's south-west corner (run L6 of release 1.4,
+um from the level's south-west corner (run N1 of release 1.5,
 ``scripts/spare_map.py`` on the routed DEFs). Every group holds the same mix of RVT cells: INVx2 3,
 BUFx4 2, NAND2x1 3, NOR2x1 3, AND2x2 2, OR2x2 2, AND3x1 2, AND4x1 2, NOR3x1
 1, AOI21x1 2, OAI21x1 2, AO21x1 4, AO22x1 2, XOR2x1 1, SDFHx1 2, TIEHIx1 1
@@ -341,29 +341,36 @@ holds 32 OA21x2).
 ================  =====  =============  ====================================================
 Group             Cells  Centre (x, y)  Beside
 ================  =====  =============  ====================================================
-tile mac0         39     39.2, 13.4     MAC array, south-west part
-tile mac1         39     34.7, 36.1     MAC array, west part
-tile mac2         39     63.2, 71.5     MAC array, north-east part
-tile feature0     39     28.5, 57.0     feature line buffer, west SRAM read path
-tile feature1     39     56.1, 77.5     feature line buffer, east SRAM read path
-tile luma0        39     85.5, 94.6     luma line buffer read path
-tile map0         39     94.8, 12.2     map port
-tile requant0     39     85.2, 25.3     output requantizer
-top regs0         74     175.0, 262.8   register block, with 32 OA21 for the local read data
-top generator0    39     132.2, 272.7   map generator
-top generator1    39     130.4, 295.9   map generator
-top crossbar0     39     151.8, 130.9   crossbar
-top crossbar1     39     151.9, 182.5   crossbar
-top distributor0  39     140.4, 19.3    stripe distributor
-top distributor1  39     147.8, 157.6   stripe distributor
-top merger0       39     171.3, 30.5    output merger
+tile mac0         39     18.1, 28.2     MAC array, south-west part
+tile mac1         39     55.5, 36.6     MAC array, west part
+tile mac2         39     80.4, 55.3     MAC array, north-east part
+tile feature0     39     29.1, 57.8     feature line buffer, west SRAM read path
+tile feature1     39     55.7, 72.2     feature line buffer, east SRAM read path
+tile luma0        39     83.4, 95.5     luma line buffer read path
+tile map0         39     95.3, 12.1     map port
+tile requant0     39     87.1, 26.7     output requantizer
+top regs0         74     137.8, 271.5   register block, with 32 OA21 for the local read data
+top generator0    39     173.3, 272.0   map generator
+top generator1    39     172.8, 293.6   map generator
+top crossbar0     39     138.8, 123.3   crossbar
+top crossbar1     39     141.6, 182.3   crossbar
+top distributor0  39     152.0, 12.0    stripe distributor
+top distributor1  39     151.5, 123.2   stripe distributor
+top merger0       39     176.7, 123.5   output merger
 ================  =====  =============  ====================================================
 
 The tile has 312 spare cells (32.3 um2) and the top 347 (35.7 um2). The
-tile's routed utilization is 62.0% with the spares and 61.8% without them,
-against the 55.7% of its synthesized cells. The top's die is 86.1% covered
+tile's routed utilization is 62.4% with the spares and 62.2% without them,
+against the 55.75% of its synthesized cells. The top's die is 86.1% covered
 with them and 86.0% without them, tiles and banks included (79.2% on release 1.1's
 larger die).
+
+No spare cell of the tile has carried a change yet. Release 1.5's output
+clamp was tried on them (runs M1 to M3) and missed setup at SS. A spare is a
+single-drive regular-Vt cell that took 55 to 85 ps at SS, and only the map
+port's and the requantizer's groups lie within 40 um of the tile's output
+path. A change on a late path of the tile therefore needs more spare cells
+beside it, or new base layers.
 
 Spare cells are named ``spare_GROUP_CELL_N``, their tie cells
 ``spare_GROUP_tie_N`` and the tie nets ``spare_GROUP_low_N``. A spare tie
