@@ -901,9 +901,9 @@ flat timing run checks them across both levels.
 RTL freeze
 ==========
 
-The RTL of release 1.5 adds the output clamp of the section *Output clamp of
-release 1.5* to release 1.4's. Its synthesis gives 8,445.4 um2, 55.75% of the
-tile's core. The ECO's patches in ``eco/`` apply to it unchanged but for the
+The RTL of release 1.5, frozen at commit ``795963a``, adds the output clamp
+of the section *Output clamp of release 1.5* to release 1.4's. Its synthesis
+gives 8,445.4 um2, 55.75% of the tile's core. The ECO's patches in ``eco/`` apply to it unchanged but for the
 ``REVISION`` value, 0x01050105.
 
 The RTL of release 1.4 was frozen at commit ``384bc1f``, which holds the clock

@@ -546,6 +546,69 @@ the tiles out. Each record gives the paths, the cause and the fix.
      - 0
      - tile 5,176, top 6,534
      - `s11_release_1_4.rst`_
+   * - M1
+     - car_tile
+     - metal-only ECO of the clamp on 1.4's routed tile, stopped at global route: cut ahead of the beat registers, 28 spare cells
+     - clamp -268.2, read-back +0.5
+     - clamp +113.6 (FF)
+     - not judged
+     - not routed
+     - 1.4's
+     - `m1_m3_clamp_eco.rst`_
+   * - M2
+     - car_tile
+     - as M1 with the cut behind the sender's queue, four clamps from the nearest groups (113 cells), stopped at global route
+     - -659.5
+     - positive
+     - not judged
+     - not routed
+     - 1.4's
+     - `m1_m3_clamp_eco.rst`_
+   * - M3
+     - car_tile
+     - as M2 with a home group for each lane, stopped at global route
+     - lanes +177.3, -346.6, -29.7, -365.7; clamp bit -202.3
+     - positive
+     - not judged
+     - not routed
+     - 1.4's
+     - `m1_m3_clamp_eco.rst`_
+   * - N1
+     - both
+     - clean rebuild of release 1.5 (clamp in ``rtl/``) to GDS, both levels and the top's ECO, 13.6 min
+     - tile +35.2 (flow), top +32.2 (flow)
+     - tile +9.7, top +4.3 (FF, flow)
+     - 0
+     - 0
+     - tile 9,448.2, top 6,540.3
+     - `m1_m3_clamp_eco.rst`_
+   * - R19
+     - car_tile
+     - whole sign-off with ``--record`` on N1: SIGNOFF PASS (28), 29.1 min
+     - +40.7
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 5,235
+     - `s12_release_1_5.rst`_
+   * - R20
+     - car_top_eco
+     - whole sign-off with ``--record`` on N1: SIGNOFF PASS (30), 55.7 min
+     - +41.0
+     - +3.4 (FF)
+     - 0
+     - 0
+     - 6,540
+     - `s12_release_1_5.rst`_
+   * - S12
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``22728dd``: 27 of 27 steps, SIGNOFF PASS at car_tile (29) and car_top_eco (31); layouts equal to N1
+     - tile +40.7, top +41.0, flat +10.7
+     - tile +10.1, top +3.4, flat +9.4 (FF)
+     - 0
+     - 0
+     - tile 5,235, top 6,540
+     - `s12_release_1_5.rst`_
 
 .. _t1_tile_place.rst: t1_tile_place.rst
 .. _p1_top_place.rst: p1_top_place.rst
@@ -568,6 +631,8 @@ the tiles out. Each record gives the paths, the cause and the fix.
 .. _h0_power_breakdown.rst: h0_power_breakdown.rst
 .. _l1_l6_power_recovery.rst: l1_l6_power_recovery.rst
 .. _s11_release_1_4.rst: s11_release_1_4.rst
+.. _m1_m3_clamp_eco.rst: m1_m3_clamp_eco.rst
+.. _s12_release_1_5.rst: s12_release_1_5.rst
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run at each
 level, which the sign-off command's ``record`` check compares against.

@@ -10,45 +10,48 @@ crossbar, the stripe distributor, the output merger and the AXI4-Lite
 registers. The kit is ASAP7, timed at SS (0.63 V, 100 C) with a 1.1 GHz core
 clock (909 ps) from release 1.3 on.
 
-![routed car_top of release 1.4 with its four tiles](doc/images/car_top.png)
+![routed car_top of release 1.5 with its four tiles](doc/images/car_top.png)
 
-Release 1.4 cuts the power of the 1.1 GHz grade and brings the tile back to
-56% utilization on release 1.2's outline. A clock gate in each SRAM wrapper
-and on the line-buffer registers that load once a step or less takes the
-released top from 191.5 mW to 116.2 mW and a tile from 32.8 mW to 19.8 mW
-(runs R17 and R18), and the tile's synthesized cells and SRAMs fill 55.67%
-of its core. Release 1.4 is signed off at both levels by its release run: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit `77b0cce` with an empty `build/` (run S11) gave SIGNOFF PASS under the release bars at `car_tile` (29 checks) and at the released top `car_top_eco` (31 checks), with the lock and the record check compared, and passed all 23 of the project's steps in 117.9 minutes. The RTL in `rtl/` is frozen at commit `384bc1f`,
-and the ECO's change stands in `eco/`. Releases 1.0 to 1.3 remain signed
-off (see below).
+Release 1.5 adds a video-range clamp of the output pixels: with the new
+tile field `SHIFT.CLAMP` set, every output pixel is limited to 64..940 for
+the display scaler's line store, and with it at 0 (its reset value) the
+outputs are release 1.4's. The change was planned as a metal-only ECO on
+release 1.4's routed tile with its spare cells. Three attempts at global
+route (runs M1 to M3) missed setup at SS by 268, 659 and 366 ps, so 1.5 is
+an all-layer change with the clamp in `rtl/` and `REVISION` 0x01050105. No
+spare cell has carried a change yet. Release 1.5 is signed off at both levels by its release run: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit `22728dd` with an empty `build/` (run S12) gave SIGNOFF PASS under the release bars at `car_tile` (29 checks) and at the released top `car_top_eco` (31 checks), with the lock and the record check compared, and passed all 27 of the project's steps in 104.1 minutes. Releases 1.0 to 1.4 remain
+signed off (see below).
 
 ## Targets
 
-Figures are those of runs R17 (tile) and R18 (top) on the layouts of run
-L6, which release run S11 rebuilt line for line and signed off with the same figures, unless the last column names another run. Each slack
-names its path's class.
+Figures are those of runs R19 (tile) and R20 (top) on the layouts of run
+N1, which release run S12 rebuilt line for line and signed off with the same figures,
+unless the last column names another run. Each slack names its
+path's class.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clock | 1.1 GHz at SS (909 ps, `axi_clk` 1.818 ns), both modes, SS and FF | tile +28.7 ps setup (MAC multiply into `product`), +12.1 ps hold (a scan link between MAC product registers); top +41.7 ps setup (side input into the holding register's `ready`), +6.4 ps hold (side input into the holding register's `hold_valid`) | R17/R18 sign-off |
-| flat timing across both levels | same limits | setup +19.5 ps (SS, `axi_rst_n` into its synchronizer), hold +11.1 ps (FF, AXI input into the slave's write data), both modes, TNS 0; `clk`/`axi_clk` crossing setup +53.0 ps (SS) and hold 107.1 and 76.5 ps (FF); SRAM inputs' least hold +26.5 ps (FF) | S11, `make flat-timing` |
-| map read latency | 7 cycles without contention, every tile port to every bank | 7 cycles at all 32 pairs in simulation; 0 of 896 stage checks fail at SS and FF in flat timing (tightest setup +61.7 ps, stage 2, top port to bank request; least hold +22.0 ps, stage 6, return mux to response port) | S11, `make sim-map-latency` and `make map-latency-timing` |
-| SRAM paths with the SS/TT ratio | estimate, no limit | logic ratio 1.407 (SS/TT) and 0.770 (FF/TT) from the tile's clock arrival; SRAM inputs +21.7 ps setup and +39.9 ps hold, SRAM outputs +358.1 ps setup and +127.6 ps hold | S11, `make sram-sensitivity` |
-| power at TT, workload activity | tile at most 30.6 mW, released top at most 178.9 mW, top's own logic at most 36.5 mW (release 1.4's cut of 9% in logic energy a cycle) | tile 19.8 mW, top 116.2 mW, top's own logic 16.9 mW (its cells and the banks' model, without the 20 mW allowance); standard cells alone 10.8 mW a tile (12.5 in 1.3) and 15.8 mW at the top (15.5 in 1.3) | R17/R18 sign-off |
-| energy per output pixel | reported, no limit | 0.220 nJ (5,066 nJ over the workload's 23,040 pixels); 0.362 nJ in 1.3, 0.373 nJ in 1.2 | R18, R15, H0 |
-| sustained throughput | 0.93 x 4 x 31 / 184 = 0.627 pixels a cycle | 0.6615 (ratio 0.982) in the workload run; 0.6605 over a full 3840 x 2160 picture, 727 Mpixel/s at 1.1 GHz | R17/R18 sign-off, S11 `make sim-full-picture` |
+| clock | 1.1 GHz at SS (909 ps, `axi_clk` 1.818 ns), both modes, SS and FF | tile +40.7 ps setup (MAC multiply into `product`), +10.1 ps hold (a scan link from a MAC weight register); top +41.0 ps setup (crossbar request into a bank enable), +3.4 ps hold (side input into the holding register's `ready`) | R19/R20 sign-off |
+| flat timing across both levels | same limits | setup +10.7 ps (SS, `pix_out_ready` into the merger's output data), hold +9.4 ps (FF, AXI input into the slave's write data), both modes, TNS 0; `clk`/`axi_clk` crossing setup +214.4 ps (SS) and hold 80.7 and 86.0 ps (FF); SRAM inputs' least hold +28.1 ps (FF) | N1, `make flat-timing` |
+| map read latency | 7 cycles without contention, every tile port to every bank | 7 cycles at all 32 pairs in simulation; 0 of 896 stage checks fail at SS and FF in flat timing (tightest setup +41.0 ps, stage 2, top port to bank request; least hold +27.7 ps, stage 6, return mux to response port) | N1, `make sim-map-latency` and `make map-latency-timing` |
+| SRAM paths with the SS/TT ratio | estimate, no limit | logic ratio 1.397 (SS/TT) and 0.773 (FF/TT) from the tile's clock arrival; SRAM inputs +26.0 ps setup and +41.4 ps hold, SRAM outputs +348.4 ps setup and +139.7 ps hold | N1, `make sram-sensitivity` |
+| power at TT, workload activity, `CLAMP` at 0 | tile at most 30.6 mW, released top at most 178.9 mW, top's own logic at most 36.5 mW | tile 20.2 mW, top 117.4 mW, top's own logic 16.7 mW (its cells and the banks' model, without the 20 mW allowance); standard cells alone 11.2 mW a tile and 15.6 mW at the top | R19/R20 sign-off |
+| energy per output pixel | reported, no limit | 0.222 nJ (5,121 nJ over the workload's 23,040 pixels); 0.220 nJ in 1.4 | R20 |
+| output clamp | `SHIFT.CLAMP` as specified, 0 in every locked run | clamp test passes on the RTL and with the routed tile netlist in all four tiles; no beat of the twelve locked runs is made with the clamp on | N1, `make sim-clamp`, `sim-clamp-gates`, `sim-clamp-off` |
+| sustained throughput | 0.93 x 4 x 31 / 184 = 0.627 pixels a cycle | 0.6615 (ratio 0.982) in the workload run | R19/R20 sign-off |
 | MAC columns | 30 to 48, planned 32 | 31 (27,703 tile cells at 1.0 ns; 31,598 at 37, 35,103 at 46) | T1 |
-| tile cells | estimate 28,000 | 27,362 at synthesis at 909 ps, 312 spare cells added in placement | R17 sign-off |
-| top cells | estimate 14,000 | 32,184 at synthesis of the ECO's RTL (over the estimate, see the plan), 347 spare cells | R18 sign-off |
-| outlines | tile 15,700 um2, top 101,700 um2; die at most 94,000 um2 | tile 15,692 um2 (106.056 x 147.96 um, release 1.2's), top 93,581 um2 (305.91 um square) | R17/R18 sign-off, `make check-top` |
-| tile utilization | 56%: more than 55.0% and at most 56.0% of the core at synthesis | 55.67% (8,433.5 um2 of cells and SRAMs in 15,148.0 um2); 62.0% routed, 61.8% without the spares | S11 `make check-tile`, L6 `scripts/spare_map.py` |
-| SLVT share | at most 28% of cells | tile 8.2%, top 3.0% of the routed cells | S11, `make check-slvt` |
-| static IR drop | 3% a rail: tile 1.0%, top 2.0% | tile 0.24% (VDD and VSS), top 1.13% (VDD) and 1.11% (VSS) | R17/R18 sign-off |
-| coverage | 90% of lines and branches | top 99.9% and 99.8%, tile 99.8% and 99.5% | R17/R18 sign-off |
-| mutants | 26 of 30, 14 of 20 in control | top 30 and 18, tile 30 and 20 | R17/R18 sign-off |
-| ECO | base layers, pins and outline unchanged | 0 changes, 0 cells added; 40 spares wired and 121 nets rerouted by the stage (122 counted by sign-off) | R18 sign-off (frozen), L6 ECO log |
-| bench time | 40 s for all twelve runs | 53.0 s (tile) and 48.4 s (top) of simulation in sign-off while other runs shared the machine, over the 40 s target | R17/R18 sign-off |
-| period | 0.909 ns and 1.818 ns everywhere | design files, both levels' hand-off SDCs and flat timing | S11, `make check-periods` |
-| sign-off | SIGNOFF PASS at both levels, with the release bars | tile PASS and top PASS with `--release` in S11 (R17/R18 with `--record`); worst clock-pin slew at TT 30.3 ps (tile) and 30.9 ps (top), limit 60 | S11, R17/R18 |
+| tile cells | estimate 28,000 | 27,659 at synthesis at 909 ps, 312 spare cells added in placement | R19 sign-off |
+| top cells | estimate 14,000 | 32,089 at synthesis of the ECO's RTL (over the estimate, see the plan), 347 spare cells | R20 sign-off |
+| outlines | tile 15,700 um2, top 101,700 um2; die at most 94,000 um2 | tile 15,692 um2 (106.056 x 147.96 um, release 1.2's), top 93,581 um2 (305.91 um square) | R19/R20 sign-off, `make check-top` |
+| tile utilization | 56%: more than 55.0% and at most 56.0% of the core at synthesis | 55.75% (8,445.4 um2 of cells and SRAMs in 15,148.0 um2); 62.4% routed, 62.2% without the spares | N1 `make check-tile`, `scripts/spare_map.py` |
+| SLVT share | at most 28% of cells | tile 9.5%, top 2.0% of the routed cells | N1, `make check-slvt` |
+| static IR drop | 3% a rail: tile 1.0%, top 2.0% | tile 0.24% (VDD) and 0.26% (VSS), top 0.88% (VDD) and 0.84% (VSS) | R19/R20 sign-off |
+| coverage | 90% of lines and branches | top 99.7% and 99.6%, tile 99.4% and 99.0% | R19/R20 sign-off |
+| mutants | 26 of 30, 14 of 20 in control | top 30 and 18, tile 30 and 20 | R19/R20 sign-off |
+| ECO (`REVISION`) | base layers, pins and outline unchanged | 0 changes, 0 cells added; 40 spares wired and 90 nets rerouted by the stage | R20 sign-off (frozen), N1 ECO log |
+| bench time | 40 s for all twelve runs | 55.0 s (tile) and 53.2 s (top) of simulation in sign-off while other runs shared the machine, over the 40 s target | R19/R20 sign-off |
+| period | 0.909 ns and 1.818 ns everywhere | design files, both levels' hand-off SDCs and flat timing | N1, `make check-periods` |
+| sign-off | SIGNOFF PASS at both levels, with the release bars | tile PASS and top PASS with `--release` in S12 (R19/R20 with `--record`); worst clock-pin slew at TT 25.9 ps (tile) and 26.0 ps (top), limit 60 | S12, R19/R20 |
 
 Every slack, power and IR figure that involves an SRAM rests on the kit's
 typical-only view of the `fakeram` macros and is an estimate. That holds for
@@ -61,7 +64,11 @@ windows, weighted to dense wiring: 36 of the tile's 165 windows and 193 of
 the top's 961 in each draw. It does not judge the rules that stock blocks
 also break (12 rules at the tile, 16 at the top), and counts their markers
 apart. "DRC passes" in this project means exactly that: no marker in the
-judged rules of the windows drawn. In release 1.4, further draws with `--only drc --seed 6` and `--seed 7` on the tile and `--seed 6` on the top, on run L6's layouts (equal to S11's), found nothing either. The top's draw with seed 7 was stopped unfinished at the end of the session.
+judged rules of the windows drawn. In release 1.5, further draws with
+`--only drc --seed 8` and `--seed 9` on the tile (834 and 656 s) and
+`--seed 7` on the top (4,572 s, the draw that release 1.4 left unfinished),
+on run N1's layouts, found nothing either. Release 1.4's draws with seeds 6
+and 7 on the tile and 6 on the top, on its own layouts, found nothing.
 
 The two top control mutants that the sign-off bench cannot kill are
 explained in the verification plan: one changes only a tile port between
@@ -69,6 +76,82 @@ responses and is caught by the four-state check, and the other swaps the
 two luma line memories for reads and writes alike, which no port can see.
 
 Runs are listed in [runs/README.rst](runs/README.rst), each with its record.
+
+## Release 1.5
+
+Release 1.5 keeps the ports, the map latency in cycles, the locked
+testbench, the period, the die and the tile outline of release 1.4, and adds
+`SHIFT.CLAMP` (bit 12 of tile word 0x39) as the interface specification
+gives it. Run record M1 to M3 gives the metal-only attempts, and run record
+S12 the release run.
+
+- The interface specification, the reference model and the plan took the
+  field first. The plan's section on the output clamp lists the cut point
+  (seven bits of the pixel bus, 28 load pins), the base slack of every
+  touched path and the spare cells planned by type and group.
+- Ahead of the beat registers the pixel bus had 115 ps at SS, and the clamp
+  needs five spare cells of 55 to 85 ps each after the latest pixel bit
+  (M1, -268 ps at global route). Behind the sender's queue the port
+  register has 437 ps or more, but that needs four clamps of about 27 cells
+  each, and only the lane whose cells sat in the requantizer's group met
+  timing (M2 and M3, down to -659 and -366 ps). The stage scripts are in
+  the history (commits `543791f` and `6cae340`).
+- The clamp is now in `rtl/` where M1 put it. The tile synthesizes to
+  8,445.4 um2 (55.75% of the core, +11.9 um2) and was laid out again on
+  release 1.2's outline, so its pins took new places (`doc/handoff/`) and
+  its insertion delay fell from 243.6 to 224.8 ps at SS. The top was laid
+  out again on the new views, and `REVISION` reads 0x01050105.
+- A new test from the specification (`make sim-clamp`, and
+  `make sim-clamp-gates` with the routed tile netlist) hits 63, 64, 940 and
+  941 before the clamp in every tile, with `CLAMP` at 0 and 1, a write
+  while a picture streams, the read-back and the reset value. It was seen
+  failing with the low bound at 65. `make sim-clamp-off` shows that no
+  locked run makes a beat with the clamp on.
+- The requantizer mutant left by run R16 (`layer2_phase[11]` stuck at 1) is
+  proved equivalent at the tile's ports (`make mutant-proof`).
+
+Release 1.4 against release 1.5, from runs R17, R18 and L6 (1.4) and R19,
+R20 and N1 (1.5):
+
+| Figure | 1.4 | 1.5 |
+|---|---|---|
+| spare cells used, left | none used; 312 tile, 347 top | none used in the release (113 wired in the stopped attempt M2); 312 tile, 347 top |
+| ECO wire at the top (`REVISION`) | 40 spares, 121 nets rerouted | 40 spares, 90 nets rerouted |
+| tile setup / hold | +28.7 ps (MAC `product`) / +12.1 ps (scan link) | +40.7 ps (MAC `product`) / +10.1 ps (scan link) |
+| top setup / hold | +41.7 ps (side input, `ready`) / +6.4 ps (side input, `hold_valid`) | +41.0 ps (crossbar, bank enable) / +3.4 ps (side input, `ready`) |
+| flat setup / hold | +19.5 ps (`axi_rst_n` synchronizer) / +11.1 ps (AXI input) | +10.7 ps (`pix_out_ready`, merger output data) / +9.4 ps (AXI input) |
+| `clk` to `axi_clk` setup in flat timing (SS) | +53.0 ps | +214.4 ps |
+| map stages, tightest setup / least hold | +61.7 ps (stage 2) / +22.0 ps (stage 6) | +41.0 ps (stage 2) / +27.7 ps (stage 6) |
+| mean clock arrival at the tile's registers, SS / TT / FF (views) | 243.6 / 174.2 / 134.4 ps (L5) | 224.8 / 160.9 / 124.4 ps |
+| top port registers against the tile registers (SS) | see 1.4's clock report | -6.2 to +6.1 ps of skew |
+| power_mw, tile and top | 19.8, 116.2 mW | 20.2, 117.4 mW |
+| standard cells alone, tile and top's own | 10.8, 15.8 mW | 11.2, 15.6 mW |
+| IR drop, tile VDD/VSS and top VDD/VSS | 0.24/0.24%, 1.13/1.11% | 0.24/0.26%, 0.88/0.84% |
+| cells at synthesis, tile and top | 27,362, 32,184 | 27,659, 32,089 |
+| tile cells and SRAMs at synthesis, utilization | 8,433.5 um2, 55.67% | 8,445.4 um2, 55.75% |
+| SLVT, tile and top | 8.2%, 3.0% | 9.5%, 2.0% |
+| wire length, tile and top | 187,304, 457,583 um | 185,173, 466,710 um |
+
+Open in 1.5:
+
+- The job asked for a metal-only change. It was not possible on release
+  1.4's tile at SS with the spare groups where they stand, so no spare cell
+  of the tile has carried a change, and release 1.5 has new base layers.
+- The top's hold margin at FF is +3.4 ps, on the side input into the
+  holding register's `ready`, against +6.4 ps in 1.4.
+- Flat setup is +10.7 ps, on `pix_out_ready` into the merger's output data.
+- Every SRAM figure rests on the kit's typical-only view of the `fakeram`
+  macros and is an estimate, the sensitivity run included.
+- The locked bench never sets `CLAMP`, so sign-off's coverage and mutant
+  checks see the clamp only as unreached code. The clamp test runs outside
+  sign-off.
+- Sign-off's DRC judges a sample of windows, and the rules that stock blocks
+  break are not judged.
+- The base top's own configuration (`signoff/car_top.toml`) was not signed
+  off, since its layers are judged inside the released top.
+- `signoff/pending` lists that the locked cell limits are twice the
+  requirements' estimates, and the bench time.
+- Two top control mutants survive in sign-off (18 of 20, bar 14).
 
 ## Release 1.4
 
@@ -286,6 +369,7 @@ marks a release.
 | 1.2 | `40403a3` | S7 | 305.91 um | 0x01020102 |
 | 1.3 | `e9b18e1` | S10 | 305.91 um | 0x01030103 |
 | 1.4 | `77b0cce` | S11 | 305.91 um | 0x01040104 |
+| 1.5 | `22728dd` | S12 | 305.91 um | 0x01050105 |
 
 Release 1.1 added the spare cells (312 in the tile, 347 at the top), the
 `REVISION` register by a metal-only ECO that wired 40 spares and rerouted 108
@@ -296,7 +380,7 @@ faster testbench with the same checks (run record S3 and S4). Commit
 sign-off read. Likewise commit `592f673` added release 1.2's notes from run S7
 after `40403a3`. The commits after `77b0cce` add release 1.4's notes,
 pictures and the pending list's bench-time figures, and change no file that
-the layouts read.
+the layouts read, and so do the commits after `22728dd` for release 1.5.
 
 `make handoff` builds the hand-off under `build/handoff/` after `make
 signoff`: GDS and LEF abstract of both levels (the top from the ECO layout),
@@ -324,8 +408,8 @@ scan, pin-track and SLVT checks and their bad inputs, proves the placed
 netlist equal to the RTL, and runs the early sign-off. It then takes the top
 through placement with its floorplan check and early sign-off, and runs
 the ECO's patched testbench. It ends with a line `N passed, M failed`.
-It took 27 minutes on a clean clone of `384bc1f` with an empty HOME (6
-passed, 0 failed), at low priority while run S11 and DRC draws shared the
+It took 34 minutes on a clean clone of `22728dd` with an empty HOME (6
+passed, 0 failed, run CI9), at low priority while run S12 shared the
 machine.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, with the
@@ -335,8 +419,9 @@ four-state X check, the full-picture simulation, the map latency in
 simulation and in flat timing, scan shift through every chain of both
 levels, flat timing, the map stages and the SRAM sensitivity in flat timing,
 the clock arrivals at the tile ports, the floorplan and SLVT checks, the
-hand-off views (`make handoff`), the period check and the equivalence proofs
-of the routed netlists. Run S11 took 117.9 minutes.
+hand-off views (`make handoff`), the period check, the equivalence proofs
+of the routed netlists, the clamp tests and the mutant proof. Run S12 took
+104.1 minutes.
 
 ## Tools
 
@@ -353,7 +438,7 @@ with NumPy, and pictures on OpenROAD. `patch` applies the ECO's patches.
 | Folder | What it holds |
 |---|---|
 | `doc/` | the specification (`plan.rst`), ports and registers (`interface.rst`), port budgets, review table, verification plan, integration notes, and the generated tables of the hand-off (`doc/handoff/`) |
-| `rtl/` | SystemVerilog, one module per file, as frozen for release 1.4 (`384bc1f`) |
+| `rtl/` | SystemVerilog, one module per file, as frozen for release 1.5 (`795963a`) |
 | `eco/` | the ECO's RTL and testbench changes as patches |
 | `tb/` | the top-level testbench and the macro models |
 | `model/` | the reference model and test-case generator |
