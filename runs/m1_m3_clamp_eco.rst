@@ -76,18 +76,18 @@ M3 gave each lane a home group, the nearest one left, with further cells
 from the groups nearest to that home, and buffered the clamp bit to the
 lanes. Worst setup at global route, SS:
 
-========  ==================  =========  ===================================
-Lane      Home group          Setup      Cells outside the home group
-========  ==================  =========  ===================================
-0         ``requant0``        +177.3 ps  none on the worst path
-1         ``map0``            -346.6 ps  inverters from ``mac0``
-2         ``mac1``            -29.7 ps   none on the worst path
-3         ``mac0``            -365.7 ps  ``AND4`` from ``feature0``
-clamp bit ``requant0``        -202.3 ps  buffer into all four homes
-========  ==================  =========  ===================================
+==========  ============  =========  ===================================
+Lane        Home group    Setup      Cells outside the home group
+==========  ============  =========  ===================================
+0           ``requant0``  +177.3 ps  none on the worst path
+1           ``map0``      -346.6 ps  inverters from ``mac0``
+2           ``mac1``      -29.7 ps   none on the worst path
+3           ``mac0``      -365.7 ps  ``AND4`` from ``feature0``
+clamp bit   ``requant0``  -202.3 ps  buffer into all four homes
+==========  ============  =========  ===================================
 
 Only the lane whose group sits by the sender meets timing. A lane needs
-about 20 cells and up to ten inverters, which no group holds beside the rest
+about 27 cells with its inverters, which no group holds beside the rest
 of the mix, so every other lane reaches into a second group or lies 60 to 90
 um from the sender, and each spare cell on such a path took 100 to 160 ps at
 SS. Only two groups are near the sender, and their 70 cells cannot hold the
