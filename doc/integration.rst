@@ -83,10 +83,13 @@ Resets and test pins
 ====================
 
 ``rst_n`` resets the core and ``axi_rst_n`` the AXI slave. Both are active
-low and asynchronous, and the block synchronizes them itself. Each must stay
-low for at least four rising edges of its own clock to be seen, and they can
-be released in either order. The SoC must also let software pulse ``rst_n``
-alone, because a core reset is the way back from a framing error.
+low and asynchronous, and the block synchronizes them itself. ``rst_n`` must
+stay low for at least six rising edges of ``clk``, and ``axi_rst_n`` for at
+least four rising edges of ``axi_clk``. They can be released in either order.
+After a shorter core reset, an AXI access presented as ``rst_n`` rises can be
+taken before the slave has seen the reset, and is answered with SLVERR. The
+SoC must also let software pulse ``rst_n`` alone, because a core reset is the
+way back from a framing error.
 
 An AXI reset alone drops any response that the slave owes. The SoC should
 reset the interconnect's side of the port together with ``axi_rst_n``, so
@@ -100,9 +103,9 @@ At power-up, and again after any core reset, the block comes up with
 
 1. Start ``clk`` and ``axi_clk`` and assert both resets for the time given
    above.
-2. Release the resets. Software then reads ``CTRL`` until the read is
-   answered with OKAY, because the slave answers SLVERR while the core is
-   still in reset.
+2. Release the resets. The slave takes no new access until both domains
+   have left reset, so an access that software presents early waits at the
+   port and is then served normally.
 3. Write ``HEIGHT``, ``NEUTRAL``, the ``LUT`` and the tile configuration
    (weights, biases and shifts) while ``CTRL.ENABLE`` is 0.
 4. Make the frame fetch and the decoder start at the same picture, with the
@@ -110,9 +113,13 @@ At power-up, and again after any core reset, the block comes up with
 5. Set ``CTRL.ENABLE``.
 
 A core reset alone clears the configuration, so a restart always repeats
-steps 3 to 5. A framing error (``STATUS.FRAME_ERR``) is recovered by
-pulsing ``rst_n`` and then following the same steps. An AXI reset alone
-needs no restart, because the core keeps filtering with its configuration.
+steps 3 to 5. An access that the slave held when the core reset came is
+answered with SLVERR once any response ahead of it has been taken, and
+changes nothing, so software repeats it. A response that the slave had
+already raised completes as raised. A framing error (``STATUS.FRAME_ERR``)
+is recovered by pulsing ``rst_n`` and then following the same steps. An AXI
+reset alone needs no restart, because the core keeps filtering with its
+configuration.
 
 Scan
 ----
@@ -158,10 +165,10 @@ Side records and output
 =======================
 
 The decoder sends one record a coding block in coding-tree order. The map
-holds two CTU rows, so the generator can run at most one CTU row ahead of
-the filter. ``side_ready`` can stay low for about one CTU row of filtering,
-which is 64 lines x 5,772 cycles = 369,408 cycles, or 0.37 ms at 31 MAC
-columns. The records of a CTU row must arrive while the tiles filter the row
+holds two CTU rows, so the generator can run one CTU row and one quadrant
+ahead of the filter. ``side_ready`` can stay low for about one CTU row of
+filtering, which is 64 lines x 5,772 cycles = 369,408 cycles, or 0.37 ms at
+31 MAC columns. The records of a CTU row must arrive while the tiles filter the row
 before it, or the pixel input stalls until they do.
 
 At the output the order between stripes is free, and the line store must

@@ -191,7 +191,9 @@ free: the merger forwards whole beats round-robin over the tiles that have a
 beat ready. A test must compare each stripe's stream on its own.
 
 A picture of height ``H`` gives exactly ``H`` output lines a stripe. The last
-output line of a picture leaves without any input of the next picture.
+output line of a picture leaves without any input of the next picture, once
+the picture's last block has been placed. A picture whose last record was
+dropped is completed by the next picture's first record.
 
 Side information
 ================
@@ -280,11 +282,14 @@ values, and ``E`` moves to the index just after its last block. Entries
 between the old ``E`` and the record are left uncovered.
 
 A record at (0, 0) while ``E`` is not 0 starts a new picture. The generator
-first completes the old picture: every entry not yet written, in the current
-CTU row and in every CTU row still to come of the old picture, is written with
-the neutral value from ``NEUTRAL``, each row waiting for a free slot as usual.
-Then the record is placed as the first of the new picture. One corrupted record
-thus costs only its own entries.
+first completes the old picture: every entry that no record covered, in the
+current CTU row and in every CTU row still to come of the old picture, is
+written with the neutral value from ``NEUTRAL``, each row waiting for a free
+slot as usual. Then the record is placed as the first of the new picture.
+
+A dropped record costs only its own entries. A record damaged into block
+(0, 0) starts a new picture, and the map then runs one picture behind the
+pixels until a core reset.
 
 The map is written a quadrant (32x32 pixels, 4x4 entries) at a time, four
 words. A quadrant is closed, and written whole, when a record is placed beyond
@@ -302,9 +307,10 @@ into slots 0, 1, 0, 1 and so on, counting every CTU row it writes since the
 core reset, across pictures too. Each tile reads its CTU rows from slots in the
 same sequence. A slot is, for each stripe, *free*, *written* or *complete*:
 
-* the generator may start a CTU row only in a free slot, and takes no
-  further record while the slot it needs is not free, so ``side_ready``
-  stays low once the holding register at the pins is full;
+* the generator gathers the records of a new CTU row's first quadrant,
+  writes the row only into a free slot, and takes no further record while
+  it waits for it, so ``side_ready`` stays low once the holding register at
+  the pins is full;
 * the slot is complete for stripe ``s`` once every quadrant of CTUs ``15s`` to
   ``15s+14`` of that row has been written;
 * a tile's map read is held in the top's port register until its slot is
@@ -331,15 +337,28 @@ AXI4-Lite slave
 
 The slave runs on ``axi_clk`` and decodes a 12-bit byte address; bits 1:0 are
 ignored. It holds at most one write (address and data, taken in either order)
-and one read. When both are held, the write is carried out first. Each access
-is answered within 8 ``axi_clk`` cycles once the response channel is ready.
+and one read, and carries out one access at a time. When both are held, the
+write is carried out first, and an access starts only once the previous
+response of its kind has been taken. An access is answered within 8
+``axi_clk`` cycles once the response channel is ready and the access carried
+out ahead of it, if any, has been answered. For example, with ``axi_bready``
+and ``axi_rready`` high, a read taken on the same edge as a write is answered
+10 cycles after its address handshake and the write 4 cycles after its
+handshakes, and a read taken while the previous read's response is owed is
+answered 6 cycles after that response is taken.
 
-A write with any ``axi_wstrb`` bit low changes nothing and is answered with
-SLVERR. A read or write of an address that the map below does not list is
-answered with OKAY; a read returns 0 and a write changes nothing. Read-only
-fields ignore writes. While the core is in reset, every access that the slave
-holds is answered with SLVERR at once and changes nothing, and no new access
-is accepted.
+A write with any ``axi_wstrb`` bit low, at any address, changes nothing and is
+answered with SLVERR. Otherwise a read or write of an address that the map
+below does not list is answered with OKAY; a read returns 0 and a write
+changes nothing. Read-only fields ignore writes. A read taken before a write's
+last handshake may return the old or the new value; one taken on or after it
+returns the new value.
+
+While the core is in reset, no new access is accepted, and every access that
+the slave holds is answered with SLVERR once any response ahead of it has been
+taken, and changes nothing. This holds however long the response ahead is
+owed, also when it is taken after the core has left reset. A response that the
+slave raised before it saw the reset completes as raised.
 
 Register map
 ------------
@@ -382,7 +401,7 @@ Register map
    * - 0x014
      - ``REVISION``
      - RO
-     - 0x01050105
+     - 0x01060106
      - [31:24] base-layer major release, [23:16] base-layer minor release,
        [15:8] metal major release, [7:0] metal minor release (from release
        1.1; see `Revision register`_)
@@ -402,6 +421,9 @@ Register map
      - see below
      - word ``n`` of tile ``t``, ``t`` = 0 to 3
 
+Bits that hold no field read as 0, apart from the sign extension of the tile
+biases, and writes to them are ignored.
+
 Word 0x3A of the tiles is the picture height: a write to ``TILE_CFG[0x3A]``
 also writes ``HEIGHT``, and a write to ``HEIGHT`` also writes that word.
 
@@ -419,6 +441,7 @@ Release  REVISION    Layers
 1.3      0x01030103  base layers of 1.3, metal layers of 1.3
 1.4      0x01040104  base layers of 1.4, metal layers of 1.4
 1.5      0x01050105  base layers of 1.5, metal layers of 1.5
+1.6      0x01060106  base layers of 1.6, metal layers of 1.6
 =======  ==========  ==========================================
 
 Releases 1.2 (a smaller die), 1.3 (the 1.1 GHz grade) and 1.4 (clock
@@ -426,9 +449,12 @@ gating for power and area) have new base layers, and the register is added
 to them by the same metal change as in 1.1, so both fields read the
 release. Release 1.5 adds the output clamp (``SHIFT.CLAMP``) to the tiles.
 It was planned as a metal-only change on the base layers of 1.4, which timing
-did not allow, so 1.5 has base layers of its own. A write
-to ``REVISION`` is answered with OKAY and changes nothing. Each bit is driven by a tie cell, so that a later metal-only release changes
-the metal fields by rewiring alone. The read timing is that of every other
+did not allow, so 1.5 has base layers of its own. In release 1.6, an access
+that the slave holds across a core reset is answered with SLVERR (see
+`AXI4-Lite slave`_). The top has new base layers for it, and the tiles are
+those of 1.5. A write to ``REVISION`` is answered with OKAY and changes
+nothing. Each bit is driven by a tie cell, so that a later metal-only release
+changes the metal fields by rewiring alone. The read timing is that of every other
 local register.
 
 Tile configuration words
@@ -469,11 +495,12 @@ Tile configuration words
    * - 0x3B
      - ``TSTATUS``
      - 0
-     - read only: [0] ``stat_error``, [27:16] output lines finished in the
-       current picture
+     - read only: [0] ``stat_error``, [27:16] output lines that the tile
+       has finished in the current picture, 0 again once it finishes the
+       last line. The count can be one line ahead of the pins.
 
 Biases read back sign-extended to 32 bits. ``SHIFT`` reads back bits 12 to 0
-as written and 0 above. Other words read as 0. Before release 1.5,
+as written. Other words read as 0. Before release 1.5,
 ``SHIFT`` bit 12 is not stored and reads 0. Weight
 index ``j`` is ordered as follows:
 
@@ -509,8 +536,10 @@ A read takes its value at a fixed point. When the slave holds no other access
 and owes no response, a read whose address handshake completes at rising edge
 ``n`` of ``clk`` (an edge of ``axi_clk``) returns ``CTRL``, ``STATUS``,
 ``HEIGHT``, ``NEUTRAL``, ``DROPPED`` or a ``LUT`` entry as it stands after edge
-``n+4``. The flags and the counter that the hardware sets follow their events
-at the pins by a fixed number of edges.
+``n+4``. Otherwise a read returns a value that the register held between its
+address handshake and its response. The flags and the counter that the
+hardware sets follow their events at the pins by the number of edges in the
+table.
 
 .. list-table::
    :header-rows: 1
@@ -523,7 +552,8 @@ at the pins by a fixed number of edges.
      - ``e+2``
    * - a side record that is dropped
      - ``STATUS.REC_DROP`` set and ``DROPPED`` counted
-     - ``e+3``
+     - ``e+3``, or two edges after ``side_ready`` rises again when the record
+       waited in the holding register
 
 For example, a read whose address is taken at edge ``n`` sees the framing error
 of a beat taken at edge ``n+2``, but not that of a beat taken at edge ``n+3``.
@@ -711,18 +741,26 @@ pins:
 * under a core reset alone, no AXI address or write-data handshake completes
   from the fourth rising edge of ``axi_clk`` after ``rst_n`` falls until the
   fourth rising edge of ``axi_clk`` after it rises, because the AXI readies
-  stay low; the write and read responses that the slave owes still complete,
-  with SLVERR;
+  stay low; a response that the slave has already raised completes as raised,
+  and every access that it holds is answered with SLVERR;
 * a transfer that completes before that, on the edge at which the logic enters
   reset, is discarded with the rest of the traffic in flight;
 * a sender that holds valid high from the moment the pin rises is served
-  normally, the first handshake completing within eight edges.
+  normally, the first handshake completing within eight edges; on the AXI
+  ports after a core reset alone, this needs ``rst_n`` low across at least
+  three rising edges of ``axi_clk``, which six rising edges of ``clk`` always
+  contain, and after a shorter core reset an AXI access presented as
+  ``rst_n`` rises can be taken before the slave has seen the reset, and is
+  answered with SLVERR.
 
 A core reset alone clears the pipelines, the FIFOs, the map state (``E``,
 slots, counters), every register of the map above including ``CTRL``, and the
 weights. The AXI slave keeps running: it answers every access it holds with
-SLVERR at once and accepts no new one until the core has left reset. Accesses
-after that behave normally from the first one.
+SLVERR once any response ahead of it has been taken, and accepts no new one
+until the core has left reset. Accesses after that behave normally from the
+first one. A write whose address or data alone was taken before the core
+entered reset is carried out normally once its other half is taken after the
+reset.
 
 An AXI reset alone clears the AXI slave and drops any response it owes. The
 core keeps filtering with its configuration, and a write that the slave had
@@ -748,9 +786,10 @@ Where requests meet
      - cannot happen (slots)
    * - A tile read of a slot that is not complete for its stripe
      - held in the top's port register until complete
-   * - A record that needs a slot that is not free
-     - the record waits in the holding register, and ``side_ready`` stays
-       low until the slot is free and the generator has taken it
+   * - A new CTU row whose slot is not free
+     - the generator gathers the row's first quadrant and then takes no
+       record until the slot is free, so ``side_ready`` stays low once the
+       holding register is full
    * - AXI write and AXI read held together
      - the write is carried out first
    * - AXI write address before or after its data
@@ -758,12 +797,13 @@ Where requests meet
    * - AXI write to ``HEIGHT`` and ``TILE_CFG[0x3A]``
      - the same register; the later write wins
    * - AXI access while the core is in reset
-     - SLVERR at once, no change
+     - SLVERR once any response ahead of it has been taken, no change
    * - Beats of different stripes at the output
      - order free, round-robin; raster order within a stripe
    * - Pixel beat at a full tile or merger input
      - cannot happen with ready latency two; flagged as an error
    * - Core reset during an AXI read or write
-     - SLVERR, no hang
+     - a response already raised completes as raised; every access held or
+       in flight is answered with SLVERR, no hang
    * - AXI reset during a write to the core
      - the write happens whole or not at all

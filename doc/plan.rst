@@ -504,16 +504,25 @@ discarded with the rest of the traffic in flight. The edge counts seen at
 the pins are given in the interface.
 
 The synchronizer's first flop may catch the falling pin mid-transition, so
-only the second low sample is certain. The AXI domain samples the core's
-reset on every other ``clk`` edge, which needs the synchronized core reset
-low for two ``clk`` cycles and therefore ``rst_n`` low across three rising
-edges. ``axi_rst_n`` needs two rising edges of ``axi_clk``. We ask the SoC
-for at least four rising edges of its own clock on each pin, which covers
-both with an edge to spare.
+only the second low sample is certain. ``axi_rst_n`` therefore needs two
+rising edges of ``axi_clk``, and we ask the SoC for four. The AXI domain
+samples the core's reset on every other ``clk`` edge, which needs the
+synchronized core reset low for two ``clk`` cycles and therefore ``rst_n``
+low across three rising edges. The slave's readies are registered from its
+copy of the core reset, so they fall one ``axi_clk`` cycle after the slave
+has seen it. An AXI access presented as ``rst_n`` rises is therefore refused
+only when the pin was low across three rising edges of ``axi_clk``. That is
+five rising edges of ``clk`` when the pin falls ahead of an ``axi_clk`` edge,
+and six when it falls ahead of a ``clk`` edge alone. After a shorter core
+reset, such an access can be taken before the slave has seen the reset, and
+is answered with SLVERR. We therefore ask for ``rst_n`` low across at least
+six rising edges of ``clk``.
 
 A core reset alone clears the pipelines, FIFOs, map state and every register,
-weights included. The AXI slave keeps running and answers what it holds with
-SLVERR. An AXI reset alone clears the slave and leaves the core filtering.
+weights included. The AXI slave keeps running. A response that it raised
+before the reset completes as raised, and every access that it holds is
+answered with SLVERR once any response ahead of it has been taken. An AXI
+reset alone clears the slave and leaves the core filtering.
 After a core reset, software restores the configuration, restarts the frame
 fetch and the decoder at the same picture and then sets ``CTRL.ENABLE``.
 

@@ -3,8 +3,8 @@
 // buffer of one quadrant (4x4 entries). A walker steps through the quadrants
 // in coding order and writes each one as four bank words when the expected
 // position passes it, so quadrants that no record reached still get the
-// neutral entry. CTU rows go to slots 0 and 1 in turn, and a row starts only
-// in a free slot.
+// neutral entry. CTU rows go to slots 0 and 1 in turn, and a row is written
+// only into a free slot.
 module car_top_generator
   import car_pkg::*;
 (
