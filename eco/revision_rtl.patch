@@ -5,7 +5,7 @@
    localparam logic [HEIGHT_BITS-1:0] HEIGHT_RESET = HEIGHT_BITS'(MAX_HEIGHT);
  
 +  // base layers 1.5, metal layers 1.5
-+  localparam logic [31:0] REVISION = 32'h0105_0105;
++  localparam logic [31:0] REVISION = 32'h0106_0106;
 +
    // Request capture
    logic        toggle_sampled;

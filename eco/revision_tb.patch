@@ -9,7 +9,7 @@
    localparam logic [11:0] ADDR_TILE_CFG = 12'h200;
    localparam logic [11:0] ADDR_TILE_RD = 12'h400;
    localparam logic [31:0] HEIGHT_RESET = 32'd2160;
-+  localparam logic [31:0] REVISION = 32'h0105_0105;
++  localparam logic [31:0] REVISION = 32'h0106_0106;
    localparam logic [1:0] OKAY = 2'b00;
    localparam logic [1:0] SLVERR = 2'b10;
  

@@ -9,7 +9,7 @@ module clamp_tb;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
   localparam logic [11:0] ADDR_HEIGHT = 12'h008;
   localparam logic [11:0] ADDR_REVISION = 12'h014;
-  localparam logic [31:0] REVISION = 32'h0105_0105;
+  localparam logic [31:0] REVISION = 32'h0106_0106;
 
   localparam int HEIGHT = 6;
   localparam int WIDTH = STRIPES * STRIPE_WIDTH;

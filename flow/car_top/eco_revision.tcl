@@ -5,7 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_base.odb eco_base.sdc
 set block [ord::get_db_block]
-set revision 0x01050105
+set revision 0x01060106
 set group spare_regs0_
 
 # Registers by their RTL names, without escapes and the suffix that
