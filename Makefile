@@ -270,7 +270,7 @@ mutant-proof:
 
 # test cases and the project's own simulation checks
 .PHONY: cases sim-xcheck sim-full-picture sim-map-latency sim-scan-tile sim-scan-top sim-clamp sim-clamp-gates \
-        sim-clamp-off ci signoff handoff
+        sim-clamp-off sim-axi-reset ci signoff handoff
 
 cases:
 	python3 $(PROJECT_DIR)/model/car_model.py cases --out $(BUILD)/cases
@@ -303,6 +303,10 @@ sim-clamp-gates: $(ECO)/design.json
 # every run of the locked testbench with no output beat made with the clamp on
 sim-clamp-off:
 	$(PROJECT_DIR)/scripts/sim_clamp_off.sh $(SIM_RTL)
+
+# AXI accesses held across a core reset, on the released RTL
+sim-axi-reset: $(ECO)/design.json
+	$(PROJECT_DIR)/scripts/sim_axi_reset.sh --design $(ECO)/design.json $(SIM_RTL)
 
 sim-scan-tile: $(TILE_RESULTS)/6_final.gds
 	$(PROJECT_DIR)/scripts/sim_scan_shift.sh car_tile $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/scan_chains.txt

@@ -55,6 +55,7 @@ step map-latency-simulation make sim-map-latency SIM_RTL="$release_rtl"
 step clamp make sim-clamp
 step clamp-gates make sim-clamp-gates
 step clamp-off-in-locked-runs make sim-clamp-off
+step axi-reset make sim-axi-reset
 step mutant-proof make mutant-proof
 step scan-shift-tile make sim-scan-tile
 step scan-shift-top make sim-scan-top
