@@ -100,12 +100,14 @@ Assertions in the RTL and the testbench are active in every run.
        The read is cleared, and the slave either never raises ``axi_rvalid``
        or answers OKAY with reset data.
      - high
-     - While the core is in reset the slave answers every access it holds
-       with SLVERR at once and accepts no new one. Reads sample the core's
-       read bus a fixed number of core cycles after the request, so the slave
-       never waits on the core.
+     - While the core is in reset the slave accepts no new access, and
+       every access that it holds, also one still waiting behind an owed
+       response, is answered with SLVERR once that response is taken. Reads
+       sample the core's read bus a fixed number of core cycles after the
+       request, so the slave never waits on the core.
      - ``+test=core_reset``, with an AXI read and a write in flight as
-       ``rst_n`` falls
+       ``rst_n`` falls; ``make sim-axi-reset``, with a second access held
+       behind an owed response across resets of 4 to 12 edges
    * - R8
      - Bursts that alternate stripes 0 and 1 for a whole line, then 2 and 3,
        are legal valid/ready traffic. The shared input stalls behind two busy

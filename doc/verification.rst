@@ -438,6 +438,8 @@ Command                                             Check
 ``scripts/sim_clamp.sh [--gates TILE_NETLIST]``     ``SHIFT.CLAMP`` of release 1.5 in all four tiles,
 ``[RTL_FILE ...]`` (``make sim-clamp``,             on the released RTL in ``build/eco/src``, or with
 ``make sim-clamp-gates TILE_NETLIST=...``)          every tile as the routed tile's netlist.
+``scripts/sim_axi_reset.sh [RTL_FILE ...]``         AXI accesses across a core reset alone, on the
+(``make sim-axi-reset``)                            released RTL in ``build/eco/src``.
 ==================================================  ===================================================
 
 A stand-in file given to the first three and to the clamp test replaces the
@@ -473,7 +475,7 @@ Its definition lies in ``tests/clamp_cases``, because ``make cases`` reads
 only ``tests/cases``, and the script writes its case files into the test's
 own folder. The test also checks the following.
 
-* ``REVISION`` reads 0x01050105.
+* ``REVISION`` reads 0x01060106.
 * ``SHIFT`` reads 0 after reset, and reads back bits 12 to 0 as written and 0
   above, with ``CLAMP`` set and cleared, through ``TILE_RD`` of every tile and
   through ``TILE_CFG``.
@@ -501,6 +503,31 @@ The locked bench never sets ``CLAMP``, and its register run writes bit 12 of
 that for every run of it: it binds a checker into each tile's requantizer
 and fails on an output beat assembled with the clamp on. All twelve runs
 pass on the RTL of release 1.5.
+
+The AXI reset test (``tests/axi_reset_tb.sv``) drives the AXI pins itself,
+because the locked bench's tasks wait for each response. Every trial starts
+from both resets and holds a core reset of N rising edges of ``clk``, N from
+4 to 12, with ``rst_n`` falling just ahead of an edge with (offset 2) or
+without (offset 1) an ``axi_clk`` edge. It checks these cases:
+
+#. Write 1 (``TILE_CFG[0]``) is answered while ``axi_bready`` is low, and
+   write 2 (``LUT[14]``) is taken 2 to 7 edges before ``rst_n`` falls.
+   ``axi_bready`` rises once the core has left reset. Write 1 must complete
+   with OKAY, write 2 with SLVERR, and ``LUT[14]`` must read 0x80808080.
+#. The same with two reads and ``axi_rready``. Read 1 completes with OKAY
+   and its data, read 2 with SLVERR.
+#. A write whose address (or data) is taken before ``rst_n`` falls and whose
+   other half after the core has left reset is carried out with OKAY.
+#. An access presented as ``rst_n`` rises. Where the pin was low across at
+   least three ``axi_clk`` edges it must be served normally. Where it was
+   low across fewer (N 4, and N 5 at offset 1), it may be taken early and
+   must then get SLVERR and change nothing, and the test fails unless that
+   early path is seen.
+
+All 2,702 checks pass on the released RTL in about 0.6 s of wall time. With
+the slave of release 1.5 as a stand-in, 144 fail: write 2 and read 2 are
+answered OKAY in all 48 combinations of N from 5 to 12 and the six offsets
+of the second access, and ``LUT[14]`` keeps the written value.
 
 The checks were seen to fail on these inputs:
 
@@ -547,6 +574,11 @@ clamp test             released RTL clamping whatever ``CLAMP`` holds          e
 clamp test             release 1.4 tile netlist (``base/6_final.v``) in all    ``SHIFT`` reads ``0fff``
 (``sim-clamp-gates``)  four tiles                                              after ``1fff``, 56,452
                                                                                errors, exit 1
+AXI reset test         released RTL with the mark of an access held across a   write 2 answered OKAY,
+(``check-bad``)        core reset tied off                                     expected SLVERR, exit 1
+                       (``tests/bad/axi_reset_unmarked``)
+AXI reset test         release 1.5's slave                                     144 of 2,702 checks fail,
+                                                                               exit 1
 =====================  ======================================================  ==========================
 
 The scan check passes on the placed and on the routed tile (chains of 1649,

@@ -2,7 +2,9 @@
 // one access at a time to the core by flipping request_toggle with the
 // address, data and kind held beside it. The core needs no handshake back:
 // we sample its read data and done flag a fixed number of cycles after the
-// flip, and answer SLVERR whenever the core was reset on the way.
+// flip, and answer SLVERR whenever the core was reset on the way. An access
+// that is held while the core is in reset is marked, and answered with SLVERR
+// when its turn comes, even if the reset has ended by then.
 module car_top_axi (
   input  logic        axi_clk,
   input  logic        axi_reset,
@@ -49,6 +51,8 @@ module car_top_axi (
   logic        write_strobes_full;
   logic        read_address_held;
   logic [9:0]  read_address;
+  logic        write_reset_seen;
+  logic        read_reset_seen;
 
   logic        busy;
   logic        busy_read;
@@ -71,6 +75,8 @@ module car_top_axi (
   logic write_address_held_next;
   logic write_data_held_next;
   logic read_address_held_next;
+  logic write_reset_seen_next;
+  logic read_reset_seen_next;
 
   assign accept_write_address = axi_awvalid && axi_awready;
   assign accept_write_data = axi_wvalid && axi_wready;
@@ -82,10 +88,10 @@ module car_top_axi (
 
   assign take_write = write_turn;
   assign take_read = read_turn;
-  assign start_write = write_turn && !core_reset_axi && write_strobes_full;
-  assign reject_write = write_turn && (core_reset_axi || !write_strobes_full);
-  assign start_read = read_turn && !core_reset_axi;
-  assign reject_read = read_turn && core_reset_axi;
+  assign start_write = write_turn && !core_reset_axi && !write_reset_seen && write_strobes_full;
+  assign reject_write = write_turn && (core_reset_axi || write_reset_seen || !write_strobes_full);
+  assign start_read = read_turn && !core_reset_axi && !read_reset_seen;
+  assign reject_read = read_turn && (core_reset_axi || read_reset_seen);
 
   assign abort_busy = busy && core_reset_axi;
   assign finish_busy = busy && !core_reset_axi && (wait_count == 3'd0);
@@ -94,16 +100,27 @@ module car_top_axi (
   assign write_data_held_next = accept_write_data || (write_data_held && !take_write);
   assign read_address_held_next = accept_read_address || (read_address_held && !take_read);
 
+  // A write counts as held once both halves are, so a half taken before the
+  // reset and its other half after it make a normal write.
+  assign write_reset_seen_next = write_address_held_next && write_data_held_next
+                                 && (core_reset_axi || (write_reset_seen && !take_write));
+  assign read_reset_seen_next = read_address_held_next
+                                && (core_reset_axi || (read_reset_seen && !take_read));
+
   // Held accesses
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
       read_address_held <= 1'b0;
+      write_reset_seen <= 1'b0;
+      read_reset_seen <= 1'b0;
     end else begin
       write_address_held <= write_address_held_next;
       write_data_held <= write_data_held_next;
       read_address_held <= read_address_held_next;
+      write_reset_seen <= write_reset_seen_next;
+      read_reset_seen <= read_reset_seen_next;
     end
   end
 
