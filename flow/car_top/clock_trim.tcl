@@ -70,3 +70,6 @@ foreach inst $branch flavour $mix {
 set_dont_touch [get_cells clk_tiles*]
 puts [format "clock_trim: %d tile branch cells as %s, skew %+.1f ps slow, %+.1f ps fast, %.0f%% of the window" \
   [llength $branch] $mix $slow_skew $fast_skew [expr {100 * $error}]]
+
+# Side inputs short of hold after the trim
+source [file join [file dirname [info script]] side_input_hold.tcl]

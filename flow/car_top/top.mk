@@ -21,13 +21,13 @@ TILE_INSERTION ?= $(TILE_VIEWS)/insertion.txt
 TILE_GDS     ?= $(BUILD)/car_tile/flow/results/asap7/car_tile/base/6_final.gds
 
 # Scripts of the later stages stay out of the placement's inputs.
-TOP_STAGE_SCRIPTS := clock_root.tcl clock_macros.tcl clock_trim.tcl clock_util.tcl route_report.tcl picture.tcl grt_report.tcl congestion_picture.tcl
+TOP_STAGE_SCRIPTS := clock_root.tcl clock_macros.tcl clock_trim.tcl clock_util.tcl side_input_hold.tcl route_report.tcl picture.tcl grt_report.tcl congestion_picture.tcl
 TOP_PLACE_SCRIPTS := $(filter-out $(addprefix %/,$(TOP_STAGE_SCRIPTS)),$(wildcard $(PROJECT_DIR)/flow/car_top/*.tcl))
 TOP_INPUTS   := $(TOP_CONFIG) $(TOP_PLACE_SCRIPTS) $(TOP_FLOW_SDC) $(TILE_LEF) $(TILE_LIB) \
                 $(PROJECT_DIR)/flow/scripts/scan_swap.tcl $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl \
                 $(PROJECT_DIR)/flow/scripts/spare_cells.tcl
 TOP_ROUTE_INPUTS := $(TILE_FAST_LIB) $(TILE_INSERTION) \
-                $(addprefix $(PROJECT_DIR)/flow/car_top/,clock_root.tcl clock_macros.tcl clock_trim.tcl clock_util.tcl layer_rc.tcl) \
+                $(addprefix $(PROJECT_DIR)/flow/car_top/,clock_root.tcl clock_macros.tcl clock_trim.tcl clock_util.tcl side_input_hold.tcl layer_rc.tcl) \
                 $(PROJECT_DIR)/flow/scripts/macro_clock_gates.tcl
 
 # The tile's own sources stay out: each tile is an instance of its abstract.
@@ -114,7 +114,7 @@ image-top: $(TOP)/car_top_placed.png
 # clock tree, repair, routing and the final database
 $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/3_place.odb $(TOP_ROUTE_INPUTS)
 	$(TOP_FLOW_MAKE) do-cts do-route do-finish > $(TOP)/route.log 2>&1 || { tail -20 $(TOP)/route.log; exit 1; }
-	grep -h "clock_root:\|clock_macros: [0-9sf]" $(TOP)/route.log
+	grep -h "clock_root:\|clock_macros: [0-9sf]\|side_input_hold:" $(TOP)/route.log
 
 route-top: $(TOP_RESULTS)/6_final.def
 
