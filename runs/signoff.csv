@@ -31,17 +31,17 @@ car_top,timed_endpoints,40316
 car_top,wire_length_um,455762
 car_top_eco,bench_columns,31
 car_top_eco,bench_pixels_per_cycle,0.6615
-car_top_eco,cell_area_um2,6540.25
+car_top_eco,cell_area_um2,6606.46
 car_top_eco,core_area_um2,93580.9
 car_top_eco,die_area_um2,93580.9
 car_top_eco,excepted_endpoints,8
 car_top_eco,exceptions,8
-car_top_eco,hold_slack_ns,0.003428
+car_top_eco,hold_slack_ns,0.003896
 car_top_eco,max_delays_ns,0.909
 car_top_eco,period_ns,0.909
-car_top_eco,power_mw,117.432
-car_top_eco,setup_slack_ns,0.040966
-car_top_eco,synth_cells,32089
+car_top_eco,power_mw,117.34
+car_top_eco,setup_slack_ns,0.033168
+car_top_eco,synth_cells,32167
 car_top_eco,throughput_ratio,0.981581
-car_top_eco,timed_endpoints,40366
-car_top_eco,wire_length_um,466710
+car_top_eco,timed_endpoints,40374
+car_top_eco,wire_length_um,461563
