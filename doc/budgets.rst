@@ -121,7 +121,8 @@ give these values:
 Release 1.4's tree is deeper, because the tree builder balances the new
 gated register groups against the free clock (run record L1 to L5). Release
 1.5's tile, laid out again with the clamp, came out 18.8 ps shorter at SS,
-and the top was balanced to its own views.
+and the top was balanced to its own views. Release 1.6 keeps release 1.5's
+tile.
 
 Note that a real driver at the pin makes the edge slower. With the
 ``BUFx4`` of the budgets in front of the pin, the same registers see the clock

@@ -51,19 +51,18 @@ Pin          Functional      Scan shift    Source
 
 The block times every path between ``clk`` and ``axi_clk`` as synchronous,
 so the two must reach its pins in phase. The paths between them keep
-107.1 ps of hold slack at the fast corner (``clk`` to ``axi_clk``, 76.5 ps
-the other way) and 53.0 ps of setup slack at the slow corner in run S11's
-flat timing (``clk`` to ``axi_clk``, 462.8 ps the other way), so the SoC's
-tree must deliver each rising edge of ``axi_clk`` within 40 ps of the
-matching edge of ``clk``. The tightest setup path runs from
-``u_regs.core_done`` into ``u_axi.axi_rdata[0]`` behind nine hold buffers,
-which give it the 40 ps of hold margin, so it has little setup left for a
-larger skew. The flow repairs these paths
-for that skew. Both clocks must run whenever a reset is asserted or
+59.7 ps of hold slack at the fast corner (``clk`` to ``axi_clk``, into
+``u_axi.axi_rdata[27]``, and 109.6 ps the other way) and 268.1 ps of setup
+slack at the slow corner (``u_regs.core_done`` into ``u_axi.axi_rdata[1]``,
+349.7 ps the other way) in the flat timing of the build that the README
+names. The SoC's tree must therefore deliver each rising edge of
+``axi_clk`` within 40 ps of the matching edge of ``clk``, and the flow
+repairs these paths for that skew. Both clocks must run whenever a reset is asserted or
 released, because every reset inside the block acts on a clock edge.
 
 The block's own tree delays each clock from its pin to the registers by the
-mean arrival below (run S7, with a ``BUFx4_ASAP7_75t_R`` driving the pin),
+mean arrival below (the hand-off of run S13, with a ``BUFx4_ASAP7_75t_R``
+driving the pin),
 which the timing models already contain. The top's tree
 feeds the four tile clock pins first and delays its own sinks by the tiles'
 insertion, so the registers of both levels see the same edge.
@@ -71,8 +70,8 @@ insertion, so the registers of both levels see the same edge.
 ===========  ===============  ===============  ===============================
 Clock        Mean arrival SS  Mean arrival FF  Where
 ===========  ===============  ===============  ===============================
-``clk``      447.6 ps         253.9 ps         top and tile registers
-``axi_clk``  458.0 ps         266.8 ps         AXI slave and reset synchronizer
+``clk``      465.4 ps         261.6 ps         top and tile registers
+``axi_clk``  459.7 ps         265.0 ps         AXI slave and reset synchronizer
 ===========  ===============  ===============  ===============================
 
 Timing was closed with 30 ps of setup and 8 ps of hold uncertainty on both
@@ -219,10 +218,12 @@ bumps assumed                         16 um pads, 50 um apart on each rail's
 static IR drop limit                  3.0% a rail in all, 2.0% for the top
                                       and 1.0% for the tile, since the two
                                       levels' drops add
-static IR drop measured (run S7)      1.02% top (VDD; VSS 0.80%), 0.27% tile
-                                      (VSS; VDD 0.25%)
-power of the workload run             178.9 mW at the top, with each tile at
+static IR drop measured (run S13)     0.93% top (VDD; VSS 0.86%), 0.26% tile
+                                      (VSS; VDD 0.24%)
+power limit of the workload run       178.9 mW at the top, with each tile at
                                       30.6 mW, SRAMs included
+power measured (run S13)              117.3 mW at the top, with each tile at
+                                      20.2 mW, SRAMs included
 SRAM power assumed                    2.5 mW a 256x128 and 1.5 mW a 256x64
                                       macro
 ====================================  =======================================
@@ -238,8 +239,8 @@ them at every corner with that view and a 10% derate, so every slack into or
 out of an SRAM, and the SRAMs' share of the power, is an estimate. No arc of
 either level's timing model runs through an SRAM, because every tile port
 and every top port is registered on both sides, and each model's header says
-so. The SRAM clock pins in the tile see at most 104.4 ps of slew at the slow
-corner (``make report-route-tile`` in run S7), against the 227 ps that the
+so. The SRAM clock pins in the tile see at most 109.8 ps of slew at the slow
+corner (``make report-route-tile`` in run S13), against the 227 ps that the
 macro's view gives as its limit and as the end of its tables. The
 macros' layouts are empty in the kit, so the GDS holds only their outlines
 and pins.
@@ -338,7 +339,7 @@ so that a fault found after the base layers are made can be fixed in metal
 and via layers. The plan gives the mix and the reasons for it. Each group
 holds 35 cells and the tie-low cells that hold their inputs (four a group,
 seven in the top's register group). Positions are the groups' centres, in
-um from the level's south-west corner (run N1 of release 1.5,
+um from the level's south-west corner (run N4 of release 1.6,
 ``scripts/spare_map.py`` on the routed DEFs). Every group holds the same mix of RVT cells: INVx2 3,
 BUFx4 2, NAND2x1 3, NOR2x1 3, AND2x2 2, OR2x2 2, AND3x1 2, AND4x1 2, NOR3x1
 1, AOI21x1 2, OAI21x1 2, AO21x1 4, AO22x1 2, XOR2x1 1, SDFHx1 2, TIEHIx1 1
@@ -356,20 +357,20 @@ tile feature1     39     55.7, 72.2     feature line buffer, east SRAM read path
 tile luma0        39     83.4, 95.5     luma line buffer read path
 tile map0         39     95.3, 12.1     map port
 tile requant0     39     87.1, 26.7     output requantizer
-top regs0         74     137.8, 271.5   register block, with 32 OA21 for the local read data
-top generator0    39     173.3, 272.0   map generator
-top generator1    39     172.8, 293.6   map generator
-top crossbar0     39     138.8, 123.3   crossbar
-top crossbar1     39     141.6, 182.3   crossbar
-top distributor0  39     152.0, 12.0    stripe distributor
-top distributor1  39     151.5, 123.2   stripe distributor
-top merger0       39     176.7, 123.5   output merger
+top regs0         74     139.3, 271.5   register block, with 32 OA21 for the local read data
+top generator0    39     176.7, 272.0   map generator
+top generator1    39     172.4, 294.3   map generator
+top crossbar0     39     147.6, 128.4   crossbar
+top crossbar1     39     151.7, 182.5   crossbar
+top distributor0  39     151.7, 11.8    stripe distributor
+top distributor1  39     129.7, 90.0    stripe distributor
+top merger0       39     178.4, 140.2   output merger
 ================  =====  =============  ====================================================
 
 The tile has 312 spare cells (32.3 um2) and the top 347 (35.7 um2). The
 tile's routed utilization is 62.4% with the spares and 62.2% without them,
 against the 55.75% of its synthesized cells. The top's die is 86.1% covered
-with them and 86.0% without them, tiles and banks included (79.2% on release 1.1's
+with and without them, tiles and banks included (79.2% on release 1.1's
 larger die).
 
 No spare cell of the tile has carried a change yet. Release 1.5's output
@@ -403,11 +404,11 @@ block is made as the REVISION change is:
    table that keeps base layers, pins and outline against the base DEF, and
    sign-off's ``equiv`` against the patched RTL resynthesized.
 
-Release 1.2's change wired 40 spares of ``regs0`` and rerouted 104 nets
-(run S7's ECO stage). Sign-off's frozen check found the base layers, pins,
+Release 1.6's change wired 40 spares of ``regs0`` and rerouted 94 nets
+(run S13's ECO stage). Sign-off's frozen check found the base layers, pins,
 outline and the M8, V8 and M9 layers unchanged, with no cell added, removed,
-moved or resized, and 107 nets rerouted, the rest of them neighbours
-that the router moved. In release 1.1 the same check counted two cells as added, the
+moved or resized, and 96 nets rerouted, the rest of them neighbours that the
+router moved. In release 1.1 the same check counted two cells as added, the
 tie spares that had no connection in the base (run record S6).
 
 Open items
@@ -419,18 +420,19 @@ about are these:
 
 * Every SRAM figure rests on the macros' typical-only view, as described
   above.
-* The top has 32,184 cells at synthesis of release 1.4's RTL against an
+* The top has 32,167 cells at synthesis of release 1.6's RTL against an
   estimate of 14,000. Its die is 305.91 um from release 1.2 on (318.87 um
   in 1.0 and 1.1).
 * From release 1.3 the core clock is 909 ps and ``axi_clk`` 1.818 ns. The
   port budgets are unchanged in picoseconds, and the stand-alone SDCs of the
   hand-off carry the new periods.
-* The hold margin at the fast corner is +6.4 ps at the top, from
+* The hold margin at the fast corner is +3.9 ps at the top, from
   ``side_valid`` into the side input register's ``hold_valid`` flop, and
-  +11.1 ps in flat timing, against 8 ps of hold uncertainty already counted.
-  The SRAM inputs keep +26.5 ps in flat timing (runs R18 and S11).
-* The top's setup margin is +41.7 ps at SS (flat timing +19.5 ps, on the
-  ``axi_rst_n`` synchronizer), on the path from ``side_valid`` into the side
-  input register's ``ready`` flop at the north pins. The side input pins leave a narrow window between hold
-  and setup, so the SoC should keep them within the 550 ps input budget and
-  the 0 ps minimum (run record A1 to A5).
+  +10.1 ps in flat timing, on a scan link inside a tile, against 8 ps of
+  hold uncertainty already counted. The path from ``side_valid`` into the
+  register's ``ready`` flop runs on a clock buffer of its own. The SRAM
+  inputs keep +29.6 ps in flat timing (run S13).
+* The top's setup margin is +33.2 ps at SS, and +11.6 ps in flat timing, on
+  the path from ``side_data[48]`` into the side input register. The side
+  input pins leave a narrow window between hold and setup, so the SoC
+  should keep them within the 550 ps input budget and the 0 ps minimum.

@@ -910,6 +910,12 @@ flat timing run checks them across both levels.
 RTL freeze
 ==========
 
+The RTL of release 1.6, frozen at commit ``49e6792``, changes only the AXI
+slave of release 1.5's, which now answers an access that it held across a
+core reset with SLVERR (interface specification, *AXI4-Lite slave*). The
+released top synthesizes to 32,167 cells, and the tile is release 1.5's. The ECO's
+patches apply to it unchanged but for the ``REVISION`` value, 0x01060106.
+
 The RTL of release 1.5, frozen at commit ``795963a``, adds the output clamp
 of the section *Output clamp of release 1.5* to release 1.4's. Its synthesis
 gives 8,445.4 um2, 55.75% of the tile's core. The ECO's patches in ``eco/`` apply to it unchanged but for the

@@ -363,6 +363,12 @@ more was proved equivalent, and one was set aside by sign-off's rule as a
 change of a RAM's address pins alone. The top reached 99.9% and 99.8%, and
 caught 30 of 30 and 18 of 20, with the same two survivors as above.
 
+Release 1.6's freeze (``49e6792``) was measured in release run S13 on the
+same 12 runs. The tile, unchanged since 1.5, reached 99.4% of its lines and
+99.0% of its branches and caught 30 of 30 mutants and 20 of 20 in control
+logic. The top reached 99.7% and 99.6%, and caught 30 of 30 and 18 of 20,
+with the same two survivors.
+
 Run R16, on the first freeze of 1.4, drew another set and left three tile
 mutants alive (28 of 30, 19 of 20 in control logic). None of them was drawn
 again on the final freeze, so we applied the two that are not an SRAM

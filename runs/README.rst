@@ -609,6 +609,69 @@ the tiles out. Each record gives the paths, the cause and the fix.
      - 0
      - tile 5,235, top 6,540
      - `s12_release_1_5.rst`_
+   * - N2
+     - both
+     - clean rebuild with the mended AXI slave to GDS, both levels and the top's ECO
+     - tile +35.2 (flow), top +27.2 (flow)
+     - tile +9.7, top -16.3 (FF, flow; ``side_valid`` into ``ready``)
+     - 0
+     - 0
+     - tile 9,448.2, top not recorded
+     - `s13_release_1_6.rst`_
+   * - N3
+     - car_top
+     - as N2 with the side input hold stage in the final step, one pass
+     - +28.1 (flow)
+     - +2.9 (FF, flow)
+     - 0
+     - 0
+     - not recorded
+     - `s13_release_1_6.rst`_
+   * - R21
+     - car_tile
+     - whole sign-off with ``--record`` on N2: SIGNOFF PASS (28), 20.4 min
+     - +40.7
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 5,235
+     - `s13_release_1_6.rst`_
+   * - R22a
+     - car_top_eco
+     - sign-off with ``--record`` on N3, stopped after 636 s: a cell and a net of one name, hold -0.3 ps on ``side_data[9]``
+     - not judged
+     - -0.3 (FF)
+     - 0
+     - not run
+     - not recorded
+     - `s13_release_1_6.rst`_
+   * - N4
+     - car_top
+     - as N3 with the stage in rounds and names apart: 10 delay cells, 1 clock buffer in 2 rounds; ECO 40 spares, 94 nets
+     - +28.1 (flow)
+     - +6.8 (FF, flow)
+     - 0
+     - 0
+     - not recorded
+     - `s13_release_1_6.rst`_
+   * - R22
+     - car_top_eco
+     - whole sign-off with ``--record`` on N4; renewed the top's row of ``signoff.csv``, report not kept
+     - +33.2
+     - +3.9 (FF)
+     - 0
+     - not on file
+     - 6,606
+     - `s13_release_1_6.rst`_
+   * - S13
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``92052cf``: 28 of 28 steps in 65.0 min, SIGNOFF PASS at car_tile (29) and car_top_eco (31); layouts equal to N2 (tile) and N4 (top)
+     - tile +40.7, top +33.2, flat +11.6
+     - tile +10.1, top +3.9, flat +10.1 (FF)
+     - 0
+     - 0
+     - tile 5,235, top 6,606
+     - `s13_release_1_6.rst`_
 
 .. _t1_tile_place.rst: t1_tile_place.rst
 .. _p1_top_place.rst: p1_top_place.rst
@@ -633,6 +696,7 @@ the tiles out. Each record gives the paths, the cause and the fix.
 .. _s11_release_1_4.rst: s11_release_1_4.rst
 .. _m1_m3_clamp_eco.rst: m1_m3_clamp_eco.rst
 .. _s12_release_1_5.rst: s12_release_1_5.rst
+.. _s13_release_1_6.rst: s13_release_1_6.rst
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run at each
 level, which the sign-off command's ``record`` check compares against.

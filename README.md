@@ -10,48 +10,53 @@ crossbar, the stripe distributor, the output merger and the AXI4-Lite
 registers. The kit is ASAP7, timed at SS (0.63 V, 100 C) with a 1.1 GHz core
 clock (909 ps) from release 1.3 on.
 
-![routed car_top of release 1.5 with its four tiles](doc/images/car_top.png)
+![routed car_top of release 1.6 with its four tiles](doc/images/car_top.png)
 
-Release 1.5 adds a video-range clamp of the output pixels: with the new
-tile field `SHIFT.CLAMP` set, every output pixel is limited to 64..940 for
-the display scaler's line store, and with it at 0 (its reset value) the
-outputs are release 1.4's. The change was planned as a metal-only ECO on
-release 1.4's routed tile with its spare cells. Three attempts at global
-route (runs M1 to M3) missed setup at SS by 268, 659 and 366 ps, so 1.5 is
-an all-layer change with the clamp in `rtl/` and `REVISION` 0x01050105. No
-spare cell has carried a change yet. Release 1.5 is signed off at both levels by its release run: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit `22728dd` with an empty `build/` (run S12) gave SIGNOFF PASS under the release bars at `car_tile` (29 checks) and at the released top `car_top_eco` (31 checks), with the lock and the record check compared, and passed all 27 of the project's steps in 104.1 minutes. Releases 1.0 to 1.4 remain
-signed off (see below).
+Release 1.6 mends the AXI slave, which carried out an access that it held
+across a core reset once the master took the response ahead of it. Such an
+access is now answered with SLVERR and changes nothing, as the interface
+specification says. Only the top's RTL changed (`car_top_axi`), so the tiles
+keep release 1.5's layout, the top was laid out again, and `REVISION` reads
+0x01060106. Release 1.6 is signed off at both levels by its release run:
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit
+`92052cf` with an empty `build/` (run S13) gave SIGNOFF PASS under the
+release bars at `car_tile` (29 checks) and at the released top
+`car_top_eco` (31 checks), with the lock and the record check
+compared, and passed all 28 of the project's steps in 65.0 minutes.
+Releases 1.0 to 1.5 remain signed off (see below), and each of them has the
+AXI fault that 1.6 mends.
 
 ## Targets
 
-Figures are those of runs R19 (tile) and R20 (top) on the layouts of run
-N1, which release run S12 rebuilt line for line and signed off with the same figures,
-unless the last column names another run. Each slack names its
-path's class.
+Figures are those of release run S13, which rebuilt release 1.6 from a
+clean checkout, unless the last column names another run. The tile's
+layout is release 1.5's, and S13 gave its figures exactly as runs R19 and
+R21 did. Each slack names its path's class.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clock | 1.1 GHz at SS (909 ps, `axi_clk` 1.818 ns), both modes, SS and FF | tile +40.7 ps setup (MAC multiply into `product`), +10.1 ps hold (a scan link from a MAC weight register); top +41.0 ps setup (crossbar request into a bank enable), +3.4 ps hold (side input into the holding register's `ready`) | R19/R20 sign-off |
-| flat timing across both levels | same limits | setup +10.7 ps (SS, `pix_out_ready` into the merger's output data), hold +9.4 ps (FF, AXI input into the slave's write data), both modes, TNS 0; `clk`/`axi_clk` crossing setup +214.4 ps (SS) and hold 80.7 and 86.0 ps (FF); SRAM inputs' least hold +28.1 ps (FF) | N1, `make flat-timing` |
-| map read latency | 7 cycles without contention, every tile port to every bank | 7 cycles at all 32 pairs in simulation; 0 of 896 stage checks fail at SS and FF in flat timing (tightest setup +41.0 ps, stage 2, top port to bank request; least hold +27.7 ps, stage 6, return mux to response port) | N1, `make sim-map-latency` and `make map-latency-timing` |
-| SRAM paths with the SS/TT ratio | estimate, no limit | logic ratio 1.397 (SS/TT) and 0.773 (FF/TT) from the tile's clock arrival; SRAM inputs +26.0 ps setup and +41.4 ps hold, SRAM outputs +348.4 ps setup and +139.7 ps hold | N1, `make sram-sensitivity` |
-| power at TT, workload activity, `CLAMP` at 0 | tile at most 30.6 mW, released top at most 178.9 mW, top's own logic at most 36.5 mW | tile 20.2 mW, top 117.4 mW, top's own logic 16.7 mW (its cells and the banks' model, without the 20 mW allowance); standard cells alone 11.2 mW a tile and 15.6 mW at the top | R19/R20 sign-off |
-| energy per output pixel | reported, no limit | 0.222 nJ (5,121 nJ over the workload's 23,040 pixels); 0.220 nJ in 1.4 | R20 |
-| output clamp | `SHIFT.CLAMP` as specified, 0 in every locked run | clamp test passes on the RTL and with the routed tile netlist in all four tiles; no beat of the twelve locked runs is made with the clamp on | N1, `make sim-clamp`, `sim-clamp-gates`, `sim-clamp-off` |
-| sustained throughput | 0.93 x 4 x 31 / 184 = 0.627 pixels a cycle | 0.6615 (ratio 0.982) in the workload run | R19/R20 sign-off |
+| clock | 1.1 GHz at SS (909 ps, `axi_clk` 1.818 ns), both modes, SS and FF | tile +40.7 ps setup (MAC multiply into `product`), +10.1 ps hold (a scan link from a MAC weight register); top +33.2 ps setup (side input into the holding register's data), +3.9 ps hold (`side_valid` into the holding register's `hold_valid`) | S13 sign-off |
+| flat timing across both levels | same limits | setup +11.6 ps (SS, `side_data[48]` into the holding register), hold +10.1 ps (FF, a scan link inside a tile), both modes, TNS 0; `clk`/`axi_clk` crossing setup +268.1 ps (SS) and hold 59.7 and 109.6 ps (FF); SRAM inputs' least hold +29.6 ps (FF) | S13, `make flat-timing` |
+| map read latency | 7 cycles without contention, every tile port to every bank | 7 cycles at all 32 pairs in simulation; 0 of 896 stage checks fail at SS and FF in flat timing (tightest setup +53.5 ps, stage 2, top port to bank request; least hold +20.6 ps, stage 6, return mux to response port) | S13, `make sim-map-latency` and `make map-latency-timing` |
+| SRAM paths with the SS/TT ratio | estimate, no limit | logic ratio 1.397 (SS/TT) and 0.773 (FF/TT) from the tile's clock arrival; SRAM inputs +25.6 ps setup and +42.9 ps hold, SRAM outputs +365.9 ps setup and +139.7 ps hold | S13, `make sram-sensitivity` |
+| power at TT, workload activity, `CLAMP` at 0 | tile at most 30.6 mW, released top at most 178.9 mW, top's own logic at most 36.5 mW | tile 20.2 mW, top 117.3 mW, top's own logic 16.6 mW (its cells and the banks' model, without the 20 mW allowance); standard cells alone 11.2 mW a tile and 15.5 mW at the top | S13 sign-off |
+| energy per output pixel | reported, no limit | 0.222 nJ (5,117 nJ over the workload's 23,040 pixels) | S13 |
+| AXI access across a core reset | interface specification, *AXI4-Lite slave* and *Resets and restart* | AXI reset test passes all 2,702 checks (144 fail on release 1.5's slave) | S13, `make sim-axi-reset` |
+| output clamp | `SHIFT.CLAMP` as specified, 0 in every locked run | clamp test passes on the RTL and with the routed tile netlist in all four tiles; no beat of the twelve locked runs is made with the clamp on | S13, `make sim-clamp`, `sim-clamp-gates`, `sim-clamp-off` |
+| sustained throughput | 0.93 x 4 x 31 / 184 = 0.627 pixels a cycle | 0.6615 (ratio 0.982) in the workload run | S13 sign-off |
 | MAC columns | 30 to 48, planned 32 | 31 (27,703 tile cells at 1.0 ns; 31,598 at 37, 35,103 at 46) | T1 |
-| tile cells | estimate 28,000 | 27,659 at synthesis at 909 ps, 312 spare cells added in placement | R19 sign-off |
-| top cells | estimate 14,000 | 32,089 at synthesis of the ECO's RTL (over the estimate, see the plan), 347 spare cells | R20 sign-off |
-| outlines | tile 15,700 um2, top 101,700 um2; die at most 94,000 um2 | tile 15,692 um2 (106.056 x 147.96 um, release 1.2's), top 93,581 um2 (305.91 um square) | R19/R20 sign-off, `make check-top` |
-| tile utilization | 56%: more than 55.0% and at most 56.0% of the core at synthesis | 55.75% (8,445.4 um2 of cells and SRAMs in 15,148.0 um2); 62.4% routed, 62.2% without the spares | N1 `make check-tile`, `scripts/spare_map.py` |
-| SLVT share | at most 28% of cells | tile 9.5%, top 2.0% of the routed cells | N1, `make check-slvt` |
-| static IR drop | 3% a rail: tile 1.0%, top 2.0% | tile 0.24% (VDD) and 0.26% (VSS), top 0.88% (VDD) and 0.84% (VSS) | R19/R20 sign-off |
-| coverage | 90% of lines and branches | top 99.7% and 99.6%, tile 99.4% and 99.0% | R19/R20 sign-off |
-| mutants | 26 of 30, 14 of 20 in control | top 30 and 18, tile 30 and 20 | R19/R20 sign-off |
-| ECO (`REVISION`) | base layers, pins and outline unchanged | 0 changes, 0 cells added; 40 spares wired and 90 nets rerouted by the stage | R20 sign-off (frozen), N1 ECO log |
-| bench time | 40 s for all twelve runs | 55.0 s (tile) and 53.2 s (top) of simulation in sign-off while other runs shared the machine, over the 40 s target | R19/R20 sign-off |
-| period | 0.909 ns and 1.818 ns everywhere | design files, both levels' hand-off SDCs and flat timing | N1, `make check-periods` |
-| sign-off | SIGNOFF PASS at both levels, with the release bars | tile PASS and top PASS with `--release` in S12 (R19/R20 with `--record`); worst clock-pin slew at TT 25.9 ps (tile) and 26.0 ps (top), limit 60 | S12, R19/R20 |
+| tile cells | estimate 28,000 | 27,659 at synthesis at 909 ps, 312 spare cells added in placement | S13 sign-off |
+| top cells | estimate 14,000 | 32,167 at synthesis of the ECO's RTL (over the estimate, see the plan), 347 spare cells | S13 sign-off |
+| outlines | tile 15,700 um2, top 101,700 um2; die at most 94,000 um2 | tile 15,692 um2 (106.056 x 147.96 um, release 1.2's), top 93,581 um2 (305.91 um square) | S13 sign-off, `make check-top` |
+| tile utilization | 56%: more than 55.0% and at most 56.0% of the core at synthesis | 55.75% (8,445.4 um2 of cells and SRAMs in 15,148.0 um2); 62.4% routed, 62.2% without the spares | S13 `make check-tile`, N1 `scripts/spare_map.py` |
+| SLVT share | at most 28% of cells | tile 9.5%, top 1.8% of the routed cells | S13, `make check-slvt` |
+| static IR drop | 3% a rail: tile 1.0%, top 2.0% | tile 0.24% (VDD) and 0.26% (VSS), top 0.93% (VDD) and 0.86% (VSS) | S13 sign-off |
+| coverage | 90% of lines and branches | top 99.7% and 99.6%, tile 99.4% and 99.0% | S13 sign-off |
+| mutants | 26 of 30, 14 of 20 in control | top 30 and 18, tile 30 and 20 | S13 sign-off |
+| ECO (`REVISION`) | base layers, pins and outline unchanged | 0 changes, 0 cells added; 40 spares wired and 94 nets rerouted by the stage (96 counted by sign-off) | S13 sign-off (frozen) and ECO log |
+| bench time | 40 s for all twelve runs | 28.2 s (tile) and 23.5 s (top) of simulation in sign-off | S13 sign-off |
+| period | 0.909 ns and 1.818 ns everywhere | design files, both levels' hand-off SDCs and flat timing | S13, `make check-periods` |
+| sign-off | SIGNOFF PASS at both levels, with the release bars | tile PASS (29 checks) and top PASS (31 checks) with `--release`; worst clock-pin slew at TT 25.9 ps (tile) and 27.6 ps (top), limit 60 | S13 |
 
 Every slack, power and IR figure that involves an SRAM rests on the kit's
 typical-only view of the `fakeram` macros and is an estimate. That holds for
@@ -77,6 +82,92 @@ two luma line memories for reads and writes alike, which no port can see.
 
 Runs are listed in [runs/README.rst](runs/README.rst), each with its record.
 
+## Release 1.6
+
+Release 1.6 keeps the ports, the map latency in cycles, the locked
+testbench, the period, the die and the tiles of release 1.5. Run record S13
+gives the layout runs N2 to N4 and the sign-off runs R21, R22 and S13.
+
+- The AXI slave marks every access that it holds while the core is in
+  reset, and answers it with SLVERR when its turn comes, also when the
+  response ahead of it is taken after the reset. A write is marked once both
+  of its halves are held, so a write whose address or data alone was taken
+  before the reset is carried out once the other half comes. A response that
+  the slave raised before the reset completes as raised. The RTL is frozen
+  at `49e6792`.
+- A new test from the interface specification (`make sim-axi-reset`, a step
+  of `make signoff`) holds a second write or read behind an owed response
+  across core resets of 5 to 12 edges, takes half of a write before the
+  reset, and presents accesses as `rst_n` rises after resets of 4 to 12
+  edges. Release 1.5's slave fails 144 of its 2,702 checks, the mended slave
+  none, and the mended slave with the mark tied off fails it
+  (`tests/bad/axi_reset_unmarked`).
+- `rst_n` must stay low across at least six rising edges of `clk`. With
+  five, a reset whose pin falls just ahead of a `clk` edge that has no
+  `axi_clk` edge covers only two `axi_clk` edges, the AXI readies have not
+  yet fallen when the pin rises, and an access presented then is answered
+  with SLVERR (found by the new test). The interface specification, the plan
+  and the integration notes give six.
+- The interface specification now also states the response bound counted
+  from the access ahead, the read order and read point, partial strobes at
+  any address, the responses across a core reset, damaged and dropped side
+  records, the timing of the dropped-record count, bits without a field,
+  TSTATUS's line count and when the generator waits for a slot.
+- The top's final step mends the side input registers that are left with
+  less than 6 ps of hold at FF after the tile branch trim
+  (`flow/car_top/side_input_hold.tcl`). It works in rounds on the extracted
+  layout, and gives each register a delay cell where 26 ps of setup remain,
+  or else a clock buffer of its own and SLVT cells on its path. On release
+  1.6's top it placed ten delay cells and gave `side_valid`'s path into
+  `ready` its own clock buffer.
+- The scripts of the metal-only clamp attempts M1 to M3 stand in
+  `eco/clamp_attempt/`, outside the build and CI. They run at commit
+  `6cae340` (M2 and M3) and `543791f` (M1).
+
+Release 1.5 against release 1.6, from runs R19, R20 and N1 (1.5) and R21,
+S13 and N4 (1.6):
+
+| Figure | 1.5 | 1.6 |
+|---|---|---|
+| ECO wire at the top (`REVISION`) | 40 spares, 90 nets rerouted | 40 spares, 94 nets rerouted |
+| side input hold cells at the top | none | 10 delay cells, 1 clock buffer |
+| tile setup / hold | +40.7 ps (MAC `product`) / +10.1 ps (scan link) | the same layout and figures |
+| top setup / hold | +41.0 ps (crossbar, bank enable) / +3.4 ps (side input, `ready`) | +33.2 ps (side input, holding register data) / +3.9 ps (side input, `hold_valid`) |
+| flat setup / hold | +10.7 ps (`pix_out_ready`, merger output data) / +9.4 ps (AXI input) | +11.6 ps (side input, holding register data) / +10.1 ps (tile scan link) |
+| `clk` to `axi_clk` in flat timing, setup (SS) / hold (FF) | +214.4 / 80.7 ps | +268.1 / 59.7 ps |
+| map stages, tightest setup / least hold | +41.0 ps (stage 2) / +27.7 ps (stage 6) | +53.5 ps (stage 2) / +20.6 ps (stage 6) |
+| top port registers against the tile registers (clock report) | -6.2 to +6.1 ps of skew (SS) | -1.5 to +11.1 ps (SS), -8.9 to +9.8 ps (FF) |
+| power_mw, tile and top | 20.2, 117.4 mW | 20.2, 117.3 mW |
+| standard cells alone, tile and top's own | 11.2, 15.6 mW | 11.2, 15.5 mW |
+| IR drop, top VDD/VSS | 0.88/0.84% | 0.93/0.86% |
+| cells at synthesis, top | 32,089 | 32,167 |
+| SLVT, top | 2.0% | 1.8% |
+| wire length, top | 466,710 um | 461,563 um |
+
+Open in 1.6:
+
+- The top's hold margin at FF is +3.9 ps, on `side_valid` into the holding
+  register's `hold_valid`. Sign-off's extraction reads the side inputs about
+  3 ps less hold than the flow's, which is why the side input stage aims at
+  6 ps. The side input pins keep a narrow window between hold and setup.
+- Flat setup is +11.6 ps, on `side_data[48]` into the holding register.
+- The `clk` to `axi_clk` paths keep 59.7 ps of hold at FF in flat timing,
+  against the 40 ps of skew that the integration notes allow.
+- Every SRAM figure rests on the kit's typical-only view of the `fakeram`
+  macros and is an estimate, the sensitivity run included.
+- No spare cell has carried a logic change yet, so a metal-only change of
+  the logic is still unproven on this block.
+- The locked bench never sets `CLAMP`, so sign-off's coverage and mutant
+  checks see the clamp only as unreached code. The clamp and AXI reset tests
+  run outside sign-off.
+- Sign-off's DRC judges a sample of windows, and the rules that stock blocks
+  break are not judged.
+- The base top's own configuration (`signoff/car_top.toml`) was not signed
+  off, since its layers are judged inside the released top.
+- `signoff/pending` lists that the locked cell limits are twice the
+  requirements' estimates.
+- Two top control mutants survive in sign-off (18 of 20, bar 14).
+
 ## Release 1.5
 
 Release 1.5 keeps the ports, the map latency in cycles, the locked
@@ -94,8 +185,8 @@ S12 the release run.
   (M1, -268 ps at global route). Behind the sender's queue the port
   register has 437 ps or more, but that needs four clamps of about 27 cells
   each, and only the lane whose cells sat in the requantizer's group met
-  timing (M2 and M3, down to -659 and -366 ps). The stage scripts are in
-  the history (commits `543791f` and `6cae340`).
+  timing (M2 and M3, down to -659 and -366 ps). The stage scripts stand in
+  `eco/clamp_attempt/`.
 - The clamp is now in `rtl/` where M1 put it. The tile synthesizes to
   8,445.4 um2 (55.75% of the core, +11.9 um2) and was laid out again on
   release 1.2's outline, so its pins took new places (`doc/handoff/`) and
@@ -370,6 +461,7 @@ marks a release.
 | 1.3 | `e9b18e1` | S10 | 305.91 um | 0x01030103 |
 | 1.4 | `77b0cce` | S11 | 305.91 um | 0x01040104 |
 | 1.5 | `22728dd` | S12 | 305.91 um | 0x01050105 |
+| 1.6 | `92052cf` | S13 | 305.91 um | 0x01060106 |
 
 Release 1.1 added the spare cells (312 in the tile, 347 at the top), the
 `REVISION` register by a metal-only ECO that wired 40 spares and rerouted 108
@@ -380,7 +472,8 @@ faster testbench with the same checks (run record S3 and S4). Commit
 sign-off read. Likewise commit `592f673` added release 1.2's notes from run S7
 after `40403a3`. The commits after `77b0cce` add release 1.4's notes,
 pictures and the pending list's bench-time figures, and change no file that
-the layouts read, and so do the commits after `22728dd` for release 1.5.
+the layouts read, and so do the commits after `22728dd` for release 1.5
+and after `92052cf` for release 1.6.
 
 `make handoff` builds the hand-off under `build/handoff/` after `make
 signoff`: GDS and LEF abstract of both levels (the top from the ECO layout),
@@ -408,8 +501,8 @@ scan, pin-track and SLVT checks and their bad inputs, proves the placed
 netlist equal to the RTL, and runs the early sign-off. It then takes the top
 through placement with its floorplan check and early sign-off, and runs
 the ECO's patched testbench. It ends with a line `N passed, M failed`.
-It took 34 minutes on a clean clone of `22728dd` with an empty HOME (6
-passed, 0 failed, run CI9), at low priority while run S12 shared the
+It took 14.7 minutes on a clean clone of `92052cf` with an empty HOME (6
+passed, 0 failed, run CI10), at low priority while run S13 shared the
 machine.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, with the
@@ -420,8 +513,8 @@ simulation and in flat timing, scan shift through every chain of both
 levels, flat timing, the map stages and the SRAM sensitivity in flat timing,
 the clock arrivals at the tile ports, the floorplan and SLVT checks, the
 hand-off views (`make handoff`), the period check, the equivalence proofs
-of the routed netlists, the clamp tests and the mutant proof. Run S12 took
-104.1 minutes.
+of the routed netlists, the clamp tests, the AXI reset test and the mutant
+proof. Run S13 took 65.0 minutes.
 
 ## Tools
 
@@ -438,8 +531,8 @@ with NumPy, and pictures on OpenROAD. `patch` applies the ECO's patches.
 | Folder | What it holds |
 |---|---|
 | `doc/` | the specification (`plan.rst`), ports and registers (`interface.rst`), port budgets, review table, verification plan, integration notes, and the generated tables of the hand-off (`doc/handoff/`) |
-| `rtl/` | SystemVerilog, one module per file, as frozen for release 1.5 (`795963a`) |
-| `eco/` | the ECO's RTL and testbench changes as patches |
+| `rtl/` | SystemVerilog, one module per file, as frozen for release 1.6 (`49e6792`) |
+| `eco/` | the ECO's RTL and testbench changes as patches, and the scripts of the metal-only clamp attempts (`eco/clamp_attempt/`, outside the build) |
 | `tb/` | the top-level testbench and the macro models |
 | `model/` | the reference model and test-case generator |
 | `tests/` | case definitions, own benches, and bad inputs for the project's own checks |
