@@ -203,5 +203,13 @@ Not checked
   the side inputs about 3 ps less hold than the flow's. The stage's 6 ps aim
   covers that difference only on this layout.
 - Sign-off's DRC drew its usual sample of windows (36 of the tile's 165, 193
-  of the top's 961). No further draw was made for release 1.6.
+  of the top's 961). Two further draws on S13's top with ``--only drc
+  --seed 8`` and ``--seed 9`` (1,178 and 1,358 s) found no marker in the
+  judged rules either. The tile's layout is release 1.5's, whose further
+  draws were made then.
+- Read on the same layout and SDC after the parasitics, the side input
+  ``side_valid`` into ``hold_valid`` has +6.8 ps of hold at FF on the
+  flow's SPEF and +3.8 ps on sign-off's. Giving the cut layers sign-off's
+  resistances before the flow's extraction changed nothing, so the
+  difference lies in the extraction itself and was not traced further.
 - No spare cell carried a logic change in this release either.

@@ -69,7 +69,9 @@ windows, weighted to dense wiring: 36 of the tile's 165 windows and 193 of
 the top's 961 in each draw. It does not judge the rules that stock blocks
 also break (12 rules at the tile, 16 at the top), and counts their markers
 apart. "DRC passes" in this project means exactly that: no marker in the
-judged rules of the windows drawn. In release 1.5, further draws with
+judged rules of the windows drawn. In release 1.6, further draws with
+`--only drc --seed 8` and `--seed 9` on the top (1,178 and 1,358 s), on run
+S13's layout, found nothing either. In release 1.5, further draws with
 `--only drc --seed 8` and `--seed 9` on the tile (834 and 656 s) and
 `--seed 7` on the top (4,572 s, the draw that release 1.4 left unfinished),
 on run N1's layouts, found nothing either. Release 1.4's draws with seeds 6
@@ -501,9 +503,9 @@ scan, pin-track and SLVT checks and their bad inputs, proves the placed
 netlist equal to the RTL, and runs the early sign-off. It then takes the top
 through placement with its floorplan check and early sign-off, and runs
 the ECO's patched testbench. It ends with a line `N passed, M failed`.
-It took 14.7 minutes on a clean clone of `92052cf` with an empty HOME (6
-passed, 0 failed, run CI10), at low priority while run S13 shared the
-machine.
+It took 17.6 minutes on a clean clone of `0aee9bf` with an empty HOME (6
+passed, 0 failed, run CI11), at low priority while a DRC draw shared the
+machine, and 14.7 minutes on `92052cf` beside run S13 (run CI10).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, with the
 base layout, the ECO and the hand-off, and runs the sign-off command at the
