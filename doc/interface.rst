@@ -343,7 +343,7 @@ response of its kind has been taken. An access is answered within 8
 ``axi_clk`` cycles once the response channel is ready and the access carried
 out ahead of it, if any, has been answered. For example, with ``axi_bready``
 and ``axi_rready`` high, a read taken on the same edge as a write is answered
-10 cycles after its address handshake and the write 4 cycles after its
+9 cycles after its address handshake and the write 4 cycles after its
 handshakes, and a read taken while the previous read's response is owed is
 answered 6 cycles after that response is taken.
 

@@ -169,6 +169,13 @@ paths between the clocks +268.1 ps of setup and 59.7 ps of hold. The map
 stages passed all 896 checks (tightest setup +53.5 ps at stage 2, least
 hold +20.6 ps at stage 6). The AXI reset test passed all 2,702 checks.
 
+The tile's route report (``make report-route-tile``, in the tile-gds step)
+gave the worst clock slew at a register or macro clock pin at the slow
+corner, on a feature line buffer SRAM::
+
+    clock_slew_worst_ps 109.8 u_feature.g_memory[0].u_sram.u_macro/clk
+    antenna_violations 0
+
 The bench took 28.2 s of simulation at the tile and 23.5 s at the top, under
 the 40 s target, so the pending row for the bench time is closed. It had
 been over the target in runs that shared the machine (R19 and R20).
